@@ -1,0 +1,150 @@
+Spinebill-RAST microarchitecture
+================================
+
+This page describes how the RTL implements the behaviour in the interface
+specification: the units, the signals between them, and the rules that every
+unit follows. Unit names are the RTL module names.
+
+Rules for every unit
+--------------------
+
+- All flip-flops are on ``core_clk`` or ``cfg_clk`` and use a synchronous,
+  active-high reset from the reset synchronizers (``core_rst`` or
+  ``cfg_rst``). Only control state is reset: valid bits, state machines,
+  counters and pointers. Data registers are not reset.
+- Each pipeline stage's registers hang on a ``clock_gate`` instance whose
+  enable is the stage's load condition, with ``test_enable`` tied to
+  ``scan_en``. State machines, valid bits and counters may stay on the free
+  clock.
+- SRAMs are reached only through their wrappers. Read data appears in the
+  cycle after the access and is used only in that cycle (or registered).
+  A read and a write of one address in one cycle read the old data.
+- One module per file, named as the file. Parameters: ``FILL_COLUMNS`` (W),
+  only at the top and in the units whose width follows it.
+
+Clocks and resets
+-----------------
+
+``clock_reset`` holds the divider, the clock mux and the two reset
+synchronizers. The divider register toggles on every ``core_clk`` edge, also
+during a core reset, and is forced to 0 in the cycle where the synchronized
+core reset is high and its previous stage is low (the last reset cycle). Its
+output goes through ``clock_mux``: ``test_mode`` selects ``core_clk`` instead.
+The mux output is ``cfg_clk`` and drives ``cfg_clk_out`` directly.
+
+Front pipeline
+--------------
+
+``edge_in``, ``die_table``, ``transform`` and ``edge_setup`` form the front.
+One edge record enters it per cycle at most. Every front stage register has
+the load condition ``!stall``, where ``stall`` is a registered flag (one copy
+per unit, each with a ``keep`` attribute so that synthesis does not merge
+them). All copies load ``conflict_next`` from ``edge_table``.
+
+``edge_in`` has a two-entry skid buffer on the stream, so ``edge_tready``
+comes from a register. It frames jobs, discards beats before a ``start``
+beat, and holds a ``start`` beat until ``slot_free`` from ``edge_table`` is
+high. It latches ``BAND_X`` with the start beat. It pulses ``job_started``
+when it passes a start beat on.
+
+``die_table`` reads the job's entry when a start record passes and gives the
+coefficients to ``transform`` with that record. It serves the register
+block's die access (below) in cycles without a job-start read.
+
+``transform`` computes the panel coordinates with eight 16x24 signed products
+over three stages.
+
+``edge_setup`` computes ``ja``, ``jb``, ``Xa``, ``m`` and the three parts of
+each edge as the interface specification defines them, with pipelined
+dividers (``divider``), and emits one bundle per edge record. It keeps the
+job's initial winding and emits it with the job's last bundle.
+
+Bundle interface (front to ``edge_table``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========================== ===== ==========================================
+Signal                      Width Meaning
+=========================== ===== ==========================================
+``bundle_valid``            1     one edge record's entries, or a job end
+``bundle_mask``             4     entries present, in emission order
+``bundle_row``              4x6   row of each entry (packed, entry 0 in 5:0)
+``bundle_entry``            4x64  entry words (packed, entry 0 in 63:0)
+``bundle_job_end``          1     last bundle of the job, seal the job
+``bundle_rule``             1     job's fill rule, with ``bundle_job_end``
+``bundle_init_winding``     5     job's initial winding, with ``bundle_job_end``
+``conflict_next``           1     next value of every ``stall`` copy
+``slot_free``               1     ``edge_in`` may start a job now
+``job_started``             1     pulse from ``edge_in``
+=========================== ===== ==========================================
+
+``bundle_valid`` is asserted only in cycles where the front is not stalled.
+A bundle with ``bundle_job_end`` may have an empty mask. The bundle queue in
+``edge_table`` must accept every bundle that arrives while ``stall`` is low,
+and ``conflict_next`` must rise early enough for that, allowing for the
+registered stall and the bundle in flight.
+
+Entry word
+~~~~~~~~~~
+
+====== ======= ===================================================
+Bits   Field   Meaning
+====== ======= ===================================================
+21:0   x       first crossing, unsigned, 16 fraction bits; 0 for a step
+44:22  slope   ``m``, signed; 0 for a step
+52:45  count   run length minus one; 0 for a step
+55:53  f       first sub-scanline within the row
+56     dir     1 for +1, 0 for -1
+63:57  next    next entry of the row's bucket (written by ``edge_table``)
+====== ======= ===================================================
+
+A run always has ``x >= 4096``, so ``x = 0`` marks a step.
+
+Back end
+--------
+
+``edge_table`` holds the bundle queue, the inserting job's row heads and
+counts in flip-flops (64 x 14 bits), the allocation counters, the two job
+slots (fill rule, initial winding, sealed) and the transfer of a sealed job's
+heads into ``u_row_heads``. Job ``n`` uses half ``n mod 2`` of both banks and
+row buffer ``n mod 2``. A row word is transferred once the rasterizing job has
+read that row (or at once when no job rasterizes). ``slot_free`` is high when
+fewer than two jobs are started and not finished, and the flip-flop heads are
+free.
+
+``row_sequencer`` runs one job at a time. It starts a job when the job is
+sealed and transferred and its row buffer is free. For each row it first
+reads the runs carried from the previous row out of ``u_active_list`` and
+then walks the row's bucket in the bank, one entry per cycle. Steps and runs
+go to the stepper, then comes one resolve cycle. It announces its bank claims
+a cycle ahead to ``edge_table``.
+
+``stepper`` computes, for one run or step per cycle, the eight values
+``t(s)`` (first covered column, 0 to W) and valid bits for the row, writes a
+continuing run back to ``u_active_list`` (compacted, in processing order), and
+forwards a slot that was written in the previous cycles. The stepper register
+holds ``t``, the valid bits and ``dir``, and drives every counter in the
+next cycle.
+
+``fill_array`` holds W x 8 five-bit counters. A broadcast adds ``dir`` to
+counter ``(c, s)`` when ``valid(s)`` and ``c >= t(s)``. A preset loads every
+counter with the carried left winding.
+
+``resolve`` forms each pixel's dose under the job's rule in the resolve cycle,
+writes the row into the job's row buffer at address ``r`` one cycle later,
+and presets the counters.
+
+``dose_out`` drains a full row buffer row by row, W/32 beats per row, through
+a skid buffer, and frees the buffer after the job's last beat.
+
+Register block
+--------------
+
+``csr`` is the AXI4-Lite slave on ``cfg_clk``. It accepts one transaction at
+a time. Core state is reached through a four-phase handshake, since the core
+runs two cycles for every ``cfg_clk`` cycle: ``die_req`` (with ``die_write``,
+``die_index``, ``die_wdata``) stays high until ``die_ack`` rises, and
+``die_ack`` stays high until ``die_req`` falls. ``die_rdata`` is valid while
+``die_ack`` is high. Counters and status are read directly, and their clears
+are ``cfg_clk`` pulses that the core may see for two cycles.
+
+``event_counters`` holds ``ERROR`` and the counters in the core domain.
