@@ -36,28 +36,55 @@ Front pipeline
 --------------
 
 ``edge_in``, ``die_table``, ``transform`` and ``edge_setup`` form the front.
-One edge record enters it per cycle at most. Every front stage register has
-the load condition ``!stall``, where ``stall`` is a registered flag (one copy
-per unit, each with a ``keep`` attribute so that synthesis does not merge
-them). All copies load ``conflict_next`` from ``edge_table``.
+It takes one edge record every four cycles, which is well above the rate
+that the rasterizer consumes, and reuses its arithmetic over those four
+cycles. Every front unit has a two-bit phase counter that advances in each
+cycle where ``stall`` is low. All units see identical copies of ``stall`` and
+leave reset together, so their phases stay equal. A stage register that
+passes records loads only in phase 3 while ``stall`` is low, so a record stays
+four unstalled cycles in each stage, and the arithmetic of a stage iterates
+over phases 0 to 2 (and the loading cycle) with registers of its own.
+``stall`` is a registered flag (one copy per unit, each with a ``keep``
+attribute so that synthesis does not merge them). All copies load
+``conflict_next`` from ``edge_table``.
 
 ``edge_in`` has a two-entry skid buffer on the stream, so ``edge_tready``
-comes from a register. It frames jobs, discards beats before a ``start``
-beat, and holds a ``start`` beat until ``slot_free`` from ``edge_table`` is
-high. It latches ``BAND_X`` with the start beat. It pulses ``job_started``
-when it passes a start beat on.
+comes from a register. It passes at most one beat every four cycles, so
+``edge_tready`` is low while both entries are full. It frames jobs, discards
+beats before a ``start`` beat, and holds a ``start`` beat until ``slot_free``
+from ``edge_table`` is high. Two start beats are at least four cycles apart,
+so ``slot_free`` may come from a register that follows ``job_started`` one
+cycle late. It latches ``BAND_X`` with the start beat. It pulses
+``job_started`` when it passes a start beat on.
 
 ``die_table`` reads the job's entry when a start record passes and gives the
-coefficients to ``transform`` with that record. It serves the register
-block's die access (below) in cycles without a job-start read.
+coefficients to ``transform`` with that record. The read data stays on the
+table port while the start record waits in ``die_table``, because register
+accesses are held off until it has moved on. The register block's die access
+(below) is served in the other cycles.
 
-``transform`` computes the panel coordinates with eight 16x24 signed products
-over three stages.
+``transform`` has two 16x24 signed radix-4 Booth multipliers, used in turn for
+``x0``, ``y0``, ``x1`` and ``y1``: in phase p one computes ``a*x`` or ``c*x``
+and the other ``b*y`` or ``d*y`` of coordinate p, in carry-save form. In the
+next cycle the two products and the translated coordinate are reduced to two
+rows, then the fraction and the integer part are added separately, and in the
+fourth cycle the final add rounds, moves the result to band or tile
+coordinates and writes the coordinate's output register. All four outputs
+hold the record in phase 3 of the next slot, when ``edge_setup`` loads them.
 
 ``edge_setup`` computes ``ja``, ``jb``, ``Xa``, ``m`` and the three parts of
-each edge as the interface specification defines them, with pipelined
-dividers (``divider``), and emits one bundle per edge record. It keeps the
-job's initial winding and emits it with the job's last bundle.
+each edge as the interface specification defines them, and emits one bundle
+per edge record. A record passes fifteen stages, the bundle register
+included. The product ``|dX| * t``
+is accumulated in carry-save form, nine bits of ``t`` per cycle. The exact
+floor for ``Xa`` (38 quotient bits) is a restoring division that forms two
+quotient bits per cycle in a chain of five iterating ``divider`` stages. The
+slope division (24 quotient bits, one of them dropped by truncation) runs in
+the same way in three stages beside it. The two divisions at the band edges
+take their first quotient bit in one stage and the remaining eight in one
+``divider`` stage each. The run's first crossing ``Xa + k*m`` is accumulated
+in carry-save form over two cycles and added in the third. The job's
+initial winding is emitted with the job's last bundle.
 
 Bundle interface (front to ``edge_table``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -6,8 +6,8 @@ module event_counters (
   // Events
   input  logic        job_started,
   input  logic        job_done,
-  input  logic        drop_half,
-  input  logic        drop_row,
+  input  logic [1:0]  drop_half,
+  input  logic [1:0]  drop_row,
   input  logic        drop_active,
   input  logic        discard_beat,
   input  logic        conflict_cycle,
@@ -32,8 +32,16 @@ module event_counters (
 
   logic [3:0] jobs_in_flight_q;
   logic [3:0] error_set;
+  logic [1:0] bank_drop;
+  logic [1:0] table_drops;
+  logic [16:0] drop_table_sum;
 
-  assign error_set = {discard_beat, drop_active, drop_row, drop_half};
+  assign error_set = {discard_beat, drop_active, |drop_row, |drop_half};
+
+  // Count drops of both banks
+  assign bank_drop = drop_half | drop_row;
+  assign table_drops = {1'b0, bank_drop[0]} + {1'b0, bank_drop[1]};
+  assign drop_table_sum = {1'b0, drop_table_count} + {15'b0, table_drops};
 
   // Count jobs in flight
   always_ff @(posedge clk) begin
@@ -61,8 +69,10 @@ module event_counters (
   always_ff @(posedge clk) begin
     if (rst || counter_clear[0]) begin
       drop_table_count <= 16'd0;
-    end else if ((drop_half || drop_row) && (drop_table_count != 16'hffff)) begin
-      drop_table_count <= drop_table_count + 16'd1;
+    end else if (drop_table_sum[16]) begin
+      drop_table_count <= 16'hffff;
+    end else begin
+      drop_table_count <= drop_table_sum[15:0];
     end
   end
 

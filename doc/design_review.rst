@@ -1,0 +1,154 @@
+Design review
+=============
+
+The plan was reviewed before design work from the requirements and the plan
+alone, and a second set of cases was worked through the plan later. Each row
+gives the failing case, its severity, the fix taken into the specification
+and RTL (or the reason for none), and the test or run in this repository that
+covers it. Bench runs are named by their plusargs (``test=NAME``) in
+``design.json``.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``u_row_heads`` has no write mask and held both jobs' heads, so every
+       insertion was a read and a write. Two insertions into one row in
+       consecutive cycles read the same old head and lost an entry. A 128th
+       entry in one row wrapped the 7-bit count to 0.
+     - high
+     - The inserting job's heads and counts are flip-flops, and a row's word is
+       written to the memory once the rasterizing job has read that row. A
+       row's count stops at 127 and a 128th entry is dropped with
+       ``row_overflow``.
+     - ``test=overflow`` (128 entries in one row), ``test=short_edges``
+       (stall cycles per cause)
+   * - R2
+     - Parts of edges left of the band took active-list slots and broadcast
+       cycles in every row. A hatched plane left of the band overflowed the
+       64-entry active list.
+     - high
+     - Left parts become add and remove steps in the row buckets, and those at
+       the tile's first sub-scanline are summed into the job's initial
+       winding. Only in-band runs are carried.
+     - ``test=clipping`` (band at the right end of a stripe with more than 64
+       edges left of it)
+   * - R3
+     - An entry's first row was stepped by eight sub-scanlines. The edge from
+       (59.5, 0.875) to (76.5, 3.0) starts at f = 7 and was retired early.
+     - high
+     - The stepper advances a run by ``8 - f`` in its first row and by 8
+       after that.
+     - ``test=clipping`` (runs starting at every f from 0 to 7)
+   * - R4
+     - One held die entry served two jobs, so rows of job 0 resolved under
+       job 1's fill rule.
+     - high
+     - The die entry, tile and rule travel with the job, and the edge table
+       keeps rule and initial winding per job slot.
+     - ``test=fill_rules`` (back-to-back jobs with different rules)
+   * - R5
+     - Only the correction term was rounded: ``x = 2^19``, ``a = -1`` gave
+       524,287 where rounding the coordinate gives 524,288.
+     - medium
+     - The whole coordinate is rounded once, ties away from zero.
+     - ``test=clipping`` (ties of both signs)
+   * - R6
+     - The global stall also held ``dose_out``, so a full row buffer could
+       never drain, and a one-cycle stall repeated or lost a stream beat.
+     - high
+     - The stream skid buffers and the row-buffer drain are outside every
+       stall and keep their own handshakes.
+     - ``test=backpressure`` (long and random ``dose_tready`` with stream
+       assertions)
+   * - R7
+     - A core reset held the divider, so a cfg reset released together with
+       the core reset was never seen, and the AXI4-Lite outputs stayed
+       unknown.
+     - high
+     - The divider runs during a core reset and restarts at a known phase
+       when it ends. ``cfg_rst_n`` is released at least four core cycles
+       after ``core_rst_n`` (integration notes).
+     - ``test=core_reset`` and ``test=cfg_reset``; the four-state run from
+       power-on is open (see the README)
+   * - R8
+     - A die entry takes four writes with no write mask, and a job could mix
+       old and new words.
+     - medium
+     - Words are staged in the register block and written as one entry with
+       the last word.
+     - ``test=registers`` (an entry rewritten while jobs of that die stream)
+   * - R9
+     - Activation and write-back shared the active list's write port, so a
+       row with many new runs took longer than ``E + 1``.
+     - medium
+     - New runs go from the bucket read data straight to the stepper and are
+       written once, after stepping.
+     - Row-time check in every bench run where the rasterizer sets the pace
+   * - R10
+     - The south-east row buffer at R0 sent its read nets across its own
+       write-data pins.
+     - medium
+     - The south-east row buffer is MX and the north-east one R0.
+     - ``scripts/check_floorplan`` (macro orientation) and the layout picture
+   * - R11
+     - Ten thousand cells for buffers, tree and repair were too few for the
+       hold buffers of 992 macro inputs and of the scan paths.
+     - medium
+     - The budget is 15,000 cells, and the outline and ``FILL_COLUMNS`` follow
+       the first synthesis.
+     - Cell counts after synthesis and placement in ``runs/``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The edge-table conflict stall held the sequencer whose bank claims it
+       waited for, so the block hung. A job waiting for a half of the edge
+       table stopped the job that would free it.
+     - high
+     - The stall holds only the front. Insertion and its bank writes never
+       wait for the rasterizer's stall, the rasterizer never waits for
+       insertion, and ``edge_in`` starts a job only when its half is free.
+     - ``test=short_edges`` (watchdog), ``test=backpressure``
+   * - S2
+     - A vertical edge on the band's left boundary (x = 0, slope 0) was encoded
+       exactly like a left step, so the rows after it came out covered.
+     - high
+     - A crossing left of the first sample (``X < 4096``) is part of the left
+       part, so every run has ``x >= 4096`` and ``x = 0`` marks only steps.
+     - ``test=clipping`` (vertical edges on the band's left edge)
+   * - S3
+     - The starting x of a clipped run was not defined, and stepping from the
+       vertex of the edge from (0, 0) to (1000, 100000) put it 11 pixels off
+       in tile 1562.
+     - high
+     - The first crossing of each edge in each tile is the exact intersection,
+       rounded down, and later crossings in the tile step from it (drift
+       under 1/128 pixel).
+     - ``test=clipping`` (long edges from far above the tile)
+   * - S4
+     - After a core reset alone, the rest of the interrupted job was taken as
+       a new job.
+     - medium
+     - Edge beats carry a ``start`` flag. After a core reset the block
+       discards beats until a beat with the flag.
+     - ``test=core_reset``

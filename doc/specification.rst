@@ -1,0 +1,186 @@
+Spinebill-RAST specification
+============================
+
+Spinebill-RAST is one channel of the pattern generator of a maskless
+fan-out-panel writer. The generator has 32 channels, one for each 64-pixel band
+of a 2,048-pixel modulator row. A channel takes the edges of one die's pattern,
+moves them by that die's measured offset, rotation and scale, and rasterizes
+them into its band with eight samples per pixel. Each output pixel is a 4-bit
+dose, the number of covered samples. The block is hardened flat in ASAP7 at
+1.0 GHz.
+
+What you see at the ports and registers is specified in the interface
+specification. This document gives the structure of the block, its clocking,
+floorplan, power and test, and derives its main sizes and margins.
+
+The rasterization follows the scanline edge-flag method of *Effective design
+of 2D vector graphics rasterizer for mobile device* (Park, Lee, Jeong and Lee):
+eight-queens super-sampling (section III.1), winding counts for the nonzero
+rule (section III.2-2), an unsorted active-edge table (section III.2-3 and
+IV), and clipping while active edges are generated (section IV). Clipping at
+edge setup also follows *CEngine: an implementation of two-stage clipping
+engine for embedded system* (Bae), abstract.
+
+Data flow
+---------
+
+A job is one die in one tile of 64 rows. Its edges arrive unsorted on the
+edge stream and pass through the front pipeline:
+
+========== ==================== ===============================================
+Stage      Unit                 Work
+========== ==================== ===============================================
+1          ``edge_in``          skid buffer, job framing, discard until a job start
+2          ``die_table``        reads the job's die entry at job start
+3          ``transform``        affine correction of both vertices, rounded once
+4          ``edge_setup``       direction, tile clipping, exact first crossing,
+                                slope, band split into steps and runs
+5          ``edge_table``       inserts entries into row buckets, two banks by
+                                row parity, two job halves
+6          ``row_sequencer``    per row: carried runs, then the row's bucket
+7          ``stepper``          crossings of one run or step per cycle
+8          ``fill_array``       W x 8 winding counters, one broadcast per cycle
+9          ``resolve``          coverage and dose per pixel, row to row buffer
+10         ``dose_out``         drains a full row buffer onto the dose stream
+========== ==================== ===============================================
+
+The front takes one edge every four cycles and reuses its multipliers and
+dividers over those cycles. A 64-row job takes about 500 cycles to rasterize
+at the workload's seven runs per row, so the front can set up about 128 edges
+in that time, several times what such a job needs. Patterns of very short
+edges are bound by the front instead, and their stall cycles show it.
+Insertion and rasterization overlap:
+job ``n + 1`` is inserted into its half of the edge table while job ``n`` is
+rasterized, and job ``n - 1`` drains from its row buffer.
+
+Main sizes
+----------
+
+Row time
+~~~~~~~~
+
+The rasterizer spends one cycle on each run and each step of a row, then one
+resolve cycle, so a row takes ``E + S + 1`` cycles. The resolve cycle cannot
+overlap the last broadcast, because resolve reads the counters that the last
+broadcast has just written. Left parts of edges that start above the tile cost
+nothing, because setup folds them into the job's initial winding, so ``S`` is
+zero in most rows. Each job adds at most two cycles. At the workload's seven
+runs per row a 64-row job takes ``64 * 8 + 2 = 514`` cycles, which gives
+``64 * 64 / 514 = 7.97`` pixels per cycle, or 7.97 Gpixel/s at 1.0 GHz. The
+dose stream needs two cycles per row at W = 64, so it sets the pace only
+below one run per row.
+
+Edge table
+~~~~~~~~~~
+
+Each bank holds 256 entries of 64 bits, split into two halves of 128 by job
+parity, so a job can hold 128 entries in even rows and 128 in odd rows. The
+next pointer has 7 bits, enough for a half, and the row count stops at 127
+so that it cannot wrap. At seven runs per row with runs that span the tile,
+a job needs 7 to 14 entries, so the limit matters only for patterns of many
+short edges: 256 entries allow an average of four new entries per row.
+
+Active list
+~~~~~~~~~~~
+
+The active list holds the runs carried into the next row, at most 64. Only
+in-band runs are carried: parts of edges left of the band become steps, which
+change the carried left winding and are never carried, so a band at the right
+end of a stripe with many edges left of it still needs no more slots than its
+own in-band edges.
+
+Row heads
+~~~~~~~~~
+
+The inserting job's heads and counts are flip-flops (64 x 14 bits), so an
+insertion never reads ``u_row_heads``. After the job is sealed, row ``r``'s
+word is written into ``u_row_heads`` once the rasterizing job has read row
+``r``. The memory's single port therefore carries one read and one write per
+row, which fits any row of two cycles or more. Rows of one cycle (no run and
+no step) leave the writes to the cycles after the job, when the rasterizer
+waits for the dose stream anyway.
+
+Stall
+~~~~~
+
+One registered flag, ``stall``, holds every front register. It is raised
+when the bundle queue in front of the edge table could not take the next
+bundle. The flag is replicated once per front unit, and each copy drives only
+its own unit's clock-gate enables. The rasterizer is never held by insertion,
+and insertion is never held by the rasterizer, because each would otherwise
+wait for the other (see the design review). A job that has been inserted
+waits for a free row buffer before it starts; that wait costs no register
+enable.
+
+The two one-cycle paths are the stall flag to the front's enables, and the
+stepper register to all ``8 * W`` counters. Neither may gain a cycle.
+
+Clocking
+--------
+
+``core_clk`` enters on the north edge near the middle of the west half and
+clocks the whole core. ``cfg_clk`` is ``core_clk`` divided by two by a
+register next to the clock root, and clocks the AXI4-Lite register block. The
+two are synchronous, and paths between them are timed. ``cfg_clk_out``
+forwards ``cfg_clk`` to the AXI4-Lite master, and the ``csr_`` ports are timed
+against it. In test mode a clock mux replaces ``cfg_clk`` by ``core_clk``, so
+both domains shift at 100 MHz on their own chains.
+
+Each pipeline stage has a clock gate with a test enable. SRAM clock pins are
+clocked from the register tree. The targets are an insertion delay of at most
+350 ps on ``core_clk`` and 420 ps on ``cfg_clk``, and a skew of at most 80 ps.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.6 to 1, sized for a starting utilization of
+52% of the core, counting standard cells and macros. The macros take
+6,243 um2:
+
+================ ================ ============== =====
+Instance         Macro            Size (um)      Count
+================ ================ ============== =====
+``u_die_table``  fakeram_256x128  16.72 x 84.0   1
+``u_edge_bank*`` fakeram_256x64   16.72 x 42.0   2
+``u_row_heads``  fakeram7_64x28   14.63 x 6.0    1
+``u_active_list`` fakeregfile_64x64 8.36 x 28.0  1
+``u_row_buffer*`` fakeram7_64x256 33.25 x 46.8   2
+================ ================ ============== =====
+
+With ``A`` the synthesized standard-cell area, the core area is
+``(A + 6243) / 0.52`` and the core height ``sqrt(area / 1.6)``. The outline is
+fixed at RTL freeze from the synthesis of that release; the runs record gives
+the figures of each synthesis.
+
+Data flows west to east. The edge pins are on the west edge, south of the die
+table, which sits flush in the north-west corner with its pins facing east to
+the transform. Transform and setup fill the west third. The edge banks sit
+flush on the south edge in the middle, with a logic channel between them that
+their pins face; the row heads memory and the active list sit beside them,
+next to the sequencer and stepper. The fill array is in the centre, with the
+stepper register at its west-centre. The row buffers sit flush on the east
+edge, one in each corner: the south-east one mirrored about the x axis and
+the north-east one unmirrored, so that both read-data fields face the dose
+channel between them, where the dose pins are. The register block, clock and
+reset pins are on the north edge, west half, and the scan pins on the south
+edge. Macros keep halos and channels wide enough for the hold buffers that
+their inputs need.
+
+Power
+-----
+
+Rails on M1 and M2 follow the rows. Straps on M5 and M6 carry the current over
+the cells, and over the SRAMs through a macro grid from M4 to M5. Straps on M8
+and M9 carry it from the block's supply pins, which are M9 straps across the
+block. Signals use M1 to M7 only. The static IR drop target is 3% per rail,
+with each SRAM taken as 2 mW. In the chip the drop of the block and that of
+the chip's own grid add up, so the chip budget must leave the block its 3%.
+
+Test
+----
+
+Full scan with eight chains of at most 1,500 flip-flops, ordered by placement,
+with the cfg domain on a chain of its own. No chain ends on the first stage of
+a synchronizer. ASAP7's scan flip-flop has only an inverted output, so chains
+invert. The scan ports are declared in the RTL, with ``scan_out`` tied low,
+and the flow stitches the chains.
