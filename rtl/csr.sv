@@ -237,8 +237,10 @@ module csr #(
         end
 
         DIE_RELEASE: begin
-          if (!die_ack || core_rst) begin
-            state_q <= is_write_q ? WRITE_RESPONSE : READ_RESPONSE;
+          if ((!die_ack || core_rst) && is_write_q) begin
+            state_q <= WRITE_RESPONSE;
+          end else if (!die_ack || core_rst) begin
+            state_q <= READ_RESPONSE;
           end
         end
 
