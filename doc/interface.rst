@@ -230,9 +230,10 @@ still counted in row ``r`` but not in later rows. It sets
 Throughput
 ~~~~~~~~~~
 
-The edge stream takes at most one beat every four cycles, empty and
-horizontal edges included, so ``edge_tready`` is low in at least three cycles
-of four. Row ``r`` of a job takes ``E + S + 1`` cycles of the rasterizer, where ``E``
+The block sets up one edge every four cycles, empty and horizontal edges
+included. Its input buffer takes up to two beats back to back after an idle
+period, so over any longer stretch the edge stream takes one beat every four
+cycles. Row ``r`` of a job takes ``E + S + 1`` cycles of the rasterizer, where ``E``
 is the number of runs in the row (carried and new) and ``S`` the number of
 steps among its entries. A job adds at most two cycles. The dose stream needs
 W/32 cycles per row. Row buffers hold one job each, two in all, so the slower
