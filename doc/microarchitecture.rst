@@ -74,17 +74,19 @@ hold the record in phase 3 of the next slot, when ``edge_setup`` loads them.
 
 ``edge_setup`` computes ``ja``, ``jb``, ``Xa``, ``m`` and the three parts of
 each edge as the interface specification defines them, and emits one bundle
-per edge record. A record passes fifteen stages, the bundle register
-included. The product ``|dX| * t``
-is accumulated in carry-save form, nine bits of ``t`` per cycle. The exact
-floor for ``Xa`` (38 quotient bits) is a restoring division that forms two
-quotient bits per cycle in a chain of five iterating ``divider`` stages. The
-slope division (24 quotient bits, one of them dropped by truncation) runs in
-the same way in three stages beside it. The two divisions at the band edges
-take their first quotient bit in one stage and the remaining eight in one
-``divider`` stage each. The run's first crossing ``Xa + k*m`` is accumulated
-in carry-save form over two cycles and added in the third. The job's
-initial winding is emitted with the job's last bundle.
+per edge record. A record passes twenty stages, the bundle register
+included. The product ``|dX| * t`` is accumulated in carry-save form, nine
+bits of ``t`` per cycle. The divisions are restoring, one quotient bit per
+cycle, in ``divider`` stages that step in their own registers and hand the
+step of phase 3 to the next stage. The exact floor for ``Xa`` (38 quotient
+bits) takes ten stages, and the slope division (23 quotient bits) runs
+beside the last six. The two divisions at the band edges (nine quotient
+bits each) start in phase 1 of the stage that forms ``Xa`` and end two
+stages later. The run's first crossing ``Xa + k*m`` is accumulated in
+carry-save form over two cycles and added in the third. The job's initial
+winding is emitted with the job's last bundle. Each wide select on the phase
+has a phase counter of its own, so that no decode drives more than about 32
+loads.
 
 Bundle interface (front to ``edge_table``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -31,21 +31,42 @@ module edge_setup #(
   // and iterate their arithmetic in the other phases: the product |dX| * t,
   // the divisions for Xa and m, the band crossings and the run offset.
 
-  // Phase of the four-cycle record slot
-  logic [1:0] phase;
+  // Phase of the four-cycle record slot. Every group of phase selects has
+  // its own counter, so that no decode drives more than about 32 loads.
+  localparam int PHASE_LOAD       = 0;
+  localparam int PHASE_VALID      = 1;
+  localparam int PHASE_DIVIDE     = 2;
+  localparam int PHASE_ACCUMULATE = 5;
+  localparam int PHASE_OFFSET     = 9;
+  localparam int PHASE_COPIES     = 18;
+
+  logic [1:0] phase [PHASE_COPIES];
   logic       load;
   logic       iterate;
+  logic       load_valid;
+  logic [2:0] load_divide;
+  logic       distance_phase;
+  logic       overflow_phase;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      phase <= 2'd0;
-    end else if (!stall) begin
-      phase <= phase + 2'd1;
+  for (genvar c = 0; c < PHASE_COPIES; c++) begin : g_phase
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        phase[c] <= 2'd0;
+      end else if (!stall) begin
+        phase[c] <= phase[c] + 2'd1;
+      end
     end
   end
 
-  assign load    = (phase == 2'd3) && !stall;
-  assign iterate = (phase != 2'd3) && !stall;
+  assign load           = (phase[PHASE_LOAD] == 2'd3) && !stall;
+  assign iterate        = (phase[PHASE_LOAD] != 2'd3) && !stall;
+  assign load_valid     = (phase[PHASE_VALID] == 2'd3) && !stall;
+  assign distance_phase = !phase[PHASE_LOAD][1];
+  assign overflow_phase = (phase[PHASE_LOAD] == 2'd1);
+
+  for (genvar c = 0; c < 3; c++) begin : g_load_divide
+    assign load_divide[c] = (phase[PHASE_DIVIDE + c] == 2'd3) && !stall;
+  end
 
   // Order the vertices top to bottom
 
@@ -64,21 +85,24 @@ module edge_setup #(
   logic [25:0]        order_dy;
 
   logic               downward;
+  logic               top_first;
+  logic               bottom_second;
   logic signed [27:0] dy_down;
   logic signed [27:0] dy_up;
   logic signed [27:0] dx_down;
   logic signed [27:0] dx_up;
-  logic signed [27:0] dx;
-  logic signed [27:0] dx_negated;
 
-  // Compare the rows and form both differences
-  assign downward   = in_y1 > in_y0;
-  assign dy_down    = in_y1 - in_y0;
-  assign dy_up      = in_y0 - in_y1;
-  assign dx_down    = in_x1 - in_x0;
-  assign dx_up      = in_x0 - in_x1;
-  assign dx         = downward ? dx_down : dx_up;
-  assign dx_negated = downward ? dx_up : dx_down;
+  // Form both differences. Three copies of the row order drive the selects,
+  // so that none drives more than about 32 loads. They differ only for equal
+  // rows, where the edge is horizontal and the selected values are unused
+  // or equal.
+  assign dy_down       = in_y1 - in_y0;
+  assign dy_up         = in_y0 - in_y1;
+  assign dx_down       = in_x1 - in_x0;
+  assign dx_up         = in_x0 - in_x1;
+  assign downward      = in_y1 > in_y0;
+  assign top_first     = dy_up[27];
+  assign bottom_second = !dy_down[27];
 
   clock_gate u_order_gate (
     .clk         (clk),
@@ -87,6 +111,7 @@ module edge_setup #(
     .gated_clk   (order_clk)
   );
 
+  // Take |dX| from the sign of x1 - x0, which does not depend on the order
   always_ff @(posedge order_clk) begin
     order_start        <= in_start;
     order_last         <= in_last;
@@ -94,11 +119,11 @@ module edge_setup #(
     order_edge         <= !in_empty && (in_y1 != in_y0);
     order_dir          <= downward;
     order_xt           <= downward ? in_x0 : in_x1;
-    order_yt           <= downward ? in_y0 : in_y1;
-    order_yb           <= downward ? in_y1 : in_y0;
-    order_dx_negative  <= dx[27];
-    order_dx_magnitude <= dx[27] ? dx_negated[25:0] : dx[25:0];
-    order_dy           <= downward ? dy_down[25:0] : dy_up[25:0];
+    order_yt           <= top_first ? in_y0 : in_y1;
+    order_yb           <= bottom_second ? in_y1 : in_y0;
+    order_dx_negative  <= downward ? dx_down[27] : dx_up[27];
+    order_dx_magnitude <= dx_down[27] ? dx_up[25:0] : dx_down[25:0];
+    order_dy           <= top_first ? dy_down[25:0] : dy_up[25:0];
   end
 
   // Find the sub-scanlines of the tile
@@ -223,7 +248,7 @@ module edge_setup #(
     logic [103:0] level5;
 
     // Select the digit of t and shift the sum so far
-    case (phase)
+    case (phase[PHASE_ACCUMULATE])
       2'd0: digit = {1'b0, multiply_t[25:18]};
       2'd1: digit = multiply_t[17:9];
       default: digit = multiply_t[8:0];
@@ -231,8 +256,16 @@ module edge_setup #(
     for (int i = 0; i < 9; i++) begin
       rows[i] = digit[i] ? (52'(multiply_dx_magnitude) << i) : 52'd0;
     end
-    rows[9]  = (phase == 2'd0) ? 52'd0 : accumulate_sum << 9;
-    rows[10] = (phase == 2'd0) ? 52'd0 : accumulate_carry << 9;
+    rows[9]  = accumulate_sum << 9;
+    rows[10] = accumulate_carry << 9;
+    for (int i = 0; i < 52; i++) begin
+      if (phase[PHASE_ACCUMULATE + i / 26] == 2'd0) begin
+        rows[9][i] = 1'b0;
+      end
+      if (phase[PHASE_ACCUMULATE + 2 + i / 26] == 2'd0) begin
+        rows[10][i] = 1'b0;
+      end
+    end
 
     // Reduce eleven rows to two
     level1[0] = csa52(rows[0], rows[1], rows[2]);
@@ -251,7 +284,7 @@ module edge_setup #(
   assign product = accumulate_sum + accumulate_carry;
 
   // Divide 4096 * |dX| * t by dY for 38 quotient bits and 8192 * |dX| by dY
-  // for 23, over the next five stages
+  // for 23, one restoring step per cycle over the next ten stages
 
   typedef struct packed {
     logic               start;
@@ -260,130 +293,114 @@ module edge_setup #(
     logic               active;
     logic               dir;
     logic               dx_negative;
+    logic               slope_overflow;
     logic signed [27:0] xt;
     logic [8:0]         ja;
     logic [9:0]         count;
     logic [25:0]        dy;
+    logic [25:0]        dx;
   } divide_side_t;
 
-  divide_side_t divide_side [5];
-  logic         divide_valid [5];
-  logic [25:0]  crossing_remainder [5];
-  logic [37:0]  crossing_quotient [5];
-  logic [25:0]  slope_remainder [3];
-  logic [23:0]  slope_quotient [3];
-  logic         slope_overflow [2];
-  logic [22:0]  slope_magnitude [5];
+  divide_side_t divide_side [10];
+  logic         divide_valid [10];
+  logic [25:0]  crossing_remainder [10];
+  logic [37:0]  crossing_quotient [10];
+  logic [25:0]  crossing_next_remainder [10];
+  logic [37:0]  crossing_next_quotient [10];
+  logic [25:0]  slope_remainder [10];
+  logic [22:0]  slope_quotient [10];
+  logic [25:0]  slope_next_remainder [10];
+  logic [22:0]  slope_next_quotient [10];
 
-  // Start the slope division in the multiply stage
-  divider #(
-    .DIVISOR_WIDTH  (26),
-    .QUOTIENT_WIDTH (24),
-    .LOAD_STEP      (1'b1)
-  ) u_slope_first (
-    .clk           (clk),
-    .scan_en       (scan_en),
-    .load          (load && span_valid),
-    .iterate       (iterate && multiply_valid),
-    .in_remainder  ({10'd0, span_dx_magnitude[25:10]}),
-    .in_dividend   ({span_dx_magnitude[9:0], 14'd0}),
-    .in_divisor    (span_dy),
-    .divisor       (multiply_dy),
-    .out_remainder (slope_remainder[0]),
-    .out_quotient  (slope_quotient[0])
-  );
-
-  for (genvar k = 0; k < 5; k++) begin : g_divide
+  for (genvar k = 0; k < 10; k++) begin : g_divide
     logic         side_clk;
     logic         previous_valid;
     divide_side_t previous_side;
     divide_side_t side;
+    logic [25:0]  crossing_in_remainder;
+    logic [37:0]  crossing_in_quotient;
 
+    // Load the completed product into the first stage without a step
     if (k == 0) begin : g_first
-      assign previous_valid = multiply_valid;
-      assign previous_side  = {multiply_start, multiply_last, multiply_rule, multiply_active,
-                               multiply_dir, multiply_dx_negative, multiply_xt, multiply_ja,
-                               multiply_count, multiply_dy};
-
-      // Load the completed product without a step
-      divider #(
-        .DIVISOR_WIDTH  (26),
-        .QUOTIENT_WIDTH (38),
-        .LOAD_STEP      (1'b0)
-      ) u_crossing (
-        .clk           (clk),
-        .scan_en       (scan_en),
-        .load          (load && previous_valid),
-        .iterate       (iterate && divide_valid[k]),
-        .in_remainder  (product[51:26]),
-        .in_dividend   ({product[25:0], 12'd0}),
-        .in_divisor    (multiply_dy),
-        .divisor       (side.dy),
-        .out_remainder (crossing_remainder[k]),
-        .out_quotient  (crossing_quotient[k])
-      );
+      assign previous_valid        = multiply_valid;
+      assign previous_side         = {multiply_start, multiply_last, multiply_rule,
+                                      multiply_active, multiply_dir, multiply_dx_negative,
+                                      multiply_slope_overflow, multiply_xt, multiply_ja,
+                                      multiply_count, multiply_dy, multiply_dx_magnitude};
+      assign crossing_in_remainder = product[51:26];
+      assign crossing_in_quotient  = {product[25:0], 12'd0};
     end else begin : g_later
-      assign previous_valid = divide_valid[k-1];
-      assign previous_side  = divide_side[k-1];
-
-      divider #(
-        .DIVISOR_WIDTH  (26),
-        .QUOTIENT_WIDTH (38),
-        .LOAD_STEP      (1'b1)
-      ) u_crossing (
-        .clk           (clk),
-        .scan_en       (scan_en),
-        .load          (load && previous_valid),
-        .iterate       (iterate && divide_valid[k]),
-        .in_remainder  (crossing_remainder[k-1]),
-        .in_dividend   (crossing_quotient[k-1]),
-        .in_divisor    (previous_side.dy),
-        .divisor       (side.dy),
-        .out_remainder (crossing_remainder[k]),
-        .out_quotient  (crossing_quotient[k])
-      );
+      assign previous_valid        = divide_valid[k-1];
+      assign previous_side         = divide_side[k-1];
+      assign crossing_in_remainder = crossing_next_remainder[k-1];
+      assign crossing_in_quotient  = crossing_next_quotient[k-1];
     end
 
-    // Continue the slope division in the first two stages
-    if (k < 2) begin : g_slope
-      logic flag_clk;
+    // The last stage takes two steps, for 38 in all
+    divider #(
+      .DIVISOR_WIDTH  (26),
+      .QUOTIENT_WIDTH (38),
+      .LOAD_PHASE     (3),
+      .LAST_PHASE     ((k == 9) ? 1 : 2)
+    ) u_crossing (
+      .clk            (clk),
+      .rst            (rst),
+      .scan_en        (scan_en),
+      .stall          (stall),
+      .in_valid       (previous_valid),
+      .valid          (divide_valid[k]),
+      .in_remainder   (crossing_in_remainder),
+      .in_quotient    (crossing_in_quotient),
+      .divisor        (side.dy),
+      .remainder      (crossing_remainder[k]),
+      .quotient       (crossing_quotient[k]),
+      .next_remainder (crossing_next_remainder[k]),
+      .next_quotient  (crossing_next_quotient[k])
+    );
+
+    // Divide for the slope in the last six stages, 23 steps in all
+    if (k >= 4) begin : g_slope
+      logic [25:0] slope_in_remainder;
+      logic [22:0] slope_in_quotient;
+
+      if (k == 4) begin : g_slope_first
+        assign slope_in_remainder = {10'd0, previous_side.dx[25:10]};
+        assign slope_in_quotient  = {previous_side.dx[9:0], 13'd0};
+      end else begin : g_slope_later
+        assign slope_in_remainder = slope_next_remainder[k-1];
+        assign slope_in_quotient  = slope_next_quotient[k-1];
+      end
 
       divider #(
         .DIVISOR_WIDTH  (26),
-        .QUOTIENT_WIDTH (24),
-        .LOAD_STEP      (1'b1)
+        .QUOTIENT_WIDTH (23),
+        .LOAD_PHASE     (3),
+        .LAST_PHASE     (2)
       ) u_slope (
-        .clk           (clk),
-        .scan_en       (scan_en),
-        .load          (load && previous_valid),
-        .iterate       (iterate && divide_valid[k]),
-        .in_remainder  (slope_remainder[k]),
-        .in_dividend   (slope_quotient[k]),
-        .in_divisor    (previous_side.dy),
-        .divisor       (side.dy),
-        .out_remainder (slope_remainder[k+1]),
-        .out_quotient  (slope_quotient[k+1])
+        .clk            (clk),
+        .rst            (rst),
+        .scan_en        (scan_en),
+        .stall          (stall),
+        .in_valid       (previous_valid),
+        .valid          (divide_valid[k]),
+        .in_remainder   (slope_in_remainder),
+        .in_quotient    (slope_in_quotient),
+        .divisor        (side.dy),
+        .remainder      (slope_remainder[k]),
+        .quotient       (slope_quotient[k]),
+        .next_remainder (slope_next_remainder[k]),
+        .next_quotient  (slope_next_quotient[k])
       );
-
-      clock_gate u_flag_gate (
-        .clk         (clk),
-        .enable      (load && previous_valid),
-        .test_enable (scan_en),
-        .gated_clk   (flag_clk)
-      );
-
-      logic overflow;
-
-      always_ff @(posedge flag_clk) begin
-        overflow <= (k == 0) ? multiply_slope_overflow : slope_overflow[0];
-      end
-
-      assign slope_overflow[k] = overflow;
+    end else begin : g_no_slope
+      assign slope_remainder[k]      = 26'd0;
+      assign slope_quotient[k]       = 23'd0;
+      assign slope_next_remainder[k] = 26'd0;
+      assign slope_next_quotient[k]  = 23'd0;
     end
 
     clock_gate u_side_gate (
       .clk         (clk),
-      .enable      (load && previous_valid),
+      .enable      (load_divide[k / 4] && previous_valid),
       .test_enable (scan_en),
       .gated_clk   (side_clk)
     );
@@ -393,49 +410,16 @@ module edge_setup #(
     end
 
     assign divide_side[k] = side;
-
-    // Clamp m to [-2^22, 2^22 - 1] as magnitude once the slope division ends
-    if (k >= 2) begin : g_magnitude
-      logic [22:0] magnitude;
-
-      if (k == 2) begin : g_clamp
-        logic [22:0] truncated;
-        logic        saturated;
-
-        assign truncated = slope_quotient[2][23:1];
-        assign saturated = slope_overflow[1] || truncated[22];
-
-        always_comb begin
-          if (!saturated) begin
-            magnitude = truncated;
-          end else if (previous_side.dx_negative) begin
-            magnitude = 23'h400000;
-          end else begin
-            magnitude = 23'h3fffff;
-          end
-        end
-      end else begin : g_carry
-        assign magnitude = slope_magnitude[k-1];
-      end
-
-      logic [22:0] magnitude_register;
-
-      always_ff @(posedge side_clk) begin
-        magnitude_register <= magnitude;
-      end
-
-      assign slope_magnitude[k] = magnitude_register;
-    end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int k = 0; k < 5; k++) begin
+      for (int k = 0; k < 10; k++) begin
         divide_valid[k] <= 1'b0;
       end
-    end else if (load) begin
+    end else if (load_divide[2]) begin
       divide_valid[0] <= multiply_valid;
-      for (int k = 1; k < 5; k++) begin
+      for (int k = 1; k < 10; k++) begin
         divide_valid[k] <= divide_valid[k-1];
       end
     end
@@ -459,15 +443,32 @@ module edge_setup #(
   divide_side_t       quotient_side;
   logic [40:0]        quotient_extended;
   logic               quotient_round;
+  logic [22:0]        truncated;
+  logic               saturated;
+  logic [22:0]        magnitude;
 
   // Round the quotient toward minus infinity for negative dX
-  assign quotient_side     = divide_side[4];
-  assign quotient_extended = {3'd0, crossing_quotient[4]};
-  assign quotient_round    = quotient_side.dx_negative && (crossing_remainder[4] == 26'd0);
+  assign quotient_side     = divide_side[9];
+  assign quotient_extended = {3'd0, crossing_quotient[9]};
+  assign quotient_round    = quotient_side.dx_negative && (crossing_remainder[9] == 26'd0);
+
+  // Clamp m to [-2^22, 2^22 - 1] as magnitude
+  assign truncated = slope_quotient[9];
+  assign saturated = quotient_side.slope_overflow || truncated[22];
+
+  always_comb begin
+    if (!saturated) begin
+      magnitude = truncated;
+    end else if (quotient_side.dx_negative) begin
+      magnitude = 23'h400000;
+    end else begin
+      magnitude = 23'h3fffff;
+    end
+  end
 
   clock_gate u_origin_gate (
     .clk         (clk),
-    .enable      (load && divide_valid[4]),
+    .enable      (load && divide_valid[9]),
     .test_enable (scan_en),
     .gated_clk   (origin_clk)
   );
@@ -483,44 +484,24 @@ module edge_setup #(
     origin_xa              <= (41'(quotient_side.xt) <<< 12)
                             + (quotient_side.dx_negative ? ~quotient_extended : quotient_extended)
                             + 41'(quotient_round);
-    origin_slope           <= quotient_side.dx_negative ? -slope_magnitude[4] : slope_magnitude[4];
-    origin_slope_magnitude <= slope_magnitude[4];
+    origin_slope           <= quotient_side.dx_negative ? -magnitude : magnitude;
+    origin_slope_magnitude <= magnitude;
   end
 
-  // Set up the divisions at the band edges
-
-  logic               bound_clk;
-  logic               bound_valid;
-  logic               bound_start;
-  logic               bound_last;
-  logic               bound_rule;
-  logic               bound_active;
-  logic               bound_dir;
-  logic               bound_rising;
-  logic [8:0]         bound_ja;
-  logic [9:0]         bound_count;
-  logic [21:0]        bound_xa;
-  logic signed [22:0] bound_slope;
-  logic [22:0]        bound_slope_magnitude;
-  logic               bound_left_none;
-  logic               bound_left_far;
-  logic               bound_left_overflow;
-  logic               bound_left_high;
-  logic [30:0]        bound_left_distance;
-  logic               bound_right_none;
-  logic               bound_right_far;
-  logic               bound_right_overflow;
-  logic               bound_right_high;
-  logic [30:0]        bound_right_distance;
+  // Divide the distances to the band edges by |m|, quotients saturating at
+  // 512. The distances are formed in phase 0 of the origin stage, checked
+  // for overflow in phase 1, and divided over nine steps in three stages.
 
   logic               rising;
   logic signed [41:0] left_distance;
   logic signed [41:0] right_distance;
-  logic               first_step;
-  logic [22:0]        left_top;
-  logic [22:0]        right_top;
-  logic               left_high;
-  logic               right_high;
+  logic               distance_clk;
+  logic               origin_left_none;
+  logic               origin_left_far;
+  logic               origin_right_none;
+  logic               origin_right_far;
+  logic [22:0]        origin_left_remainder;
+  logic [22:0]        origin_right_remainder;
 
   // For a rising X(k) the first k at or past a limit is floor((limit - 1 - Xa) / m) + 1,
   // for a falling X(k) the first k below it is floor((Xa - limit) / |m|) + 1
@@ -536,57 +517,214 @@ module edge_setup #(
     end
   end
 
-  // Take the first quotient bit in phase 0, the other eight in the next stage
-  assign first_step = (phase == 2'd0) && !stall && bound_valid;
-  assign left_top   = bound_left_distance[30:8];
-  assign right_top  = bound_right_distance[30:8];
-  assign left_high  = left_top >= bound_slope_magnitude;
-  assign right_high = right_top >= bound_slope_magnitude;
+  clock_gate u_distance_gate (
+    .clk         (clk),
+    .enable      (distance_phase && !stall && origin_valid),
+    .test_enable (scan_en),
+    .gated_clk   (distance_clk)
+  );
+
+  // Set the flags in phase 0 and add the overflow in phase 1
+  always_ff @(posedge distance_clk) begin
+    if (overflow_phase) begin
+      origin_left_far  <= origin_left_far || (origin_left_remainder >= origin_slope_magnitude);
+      origin_right_far <= origin_right_far || (origin_right_remainder >= origin_slope_magnitude);
+    end else begin
+      origin_left_none  <= left_distance[41];
+      origin_left_far   <= !left_distance[41] && (left_distance[40:31] != 10'd0);
+      origin_right_none <= right_distance[41];
+      origin_right_far  <= !right_distance[41] && (right_distance[40:31] != 10'd0);
+    end
+  end
+
+  logic [22:0] bound_left_next_remainder;
+  logic [8:0]  bound_left_next_quotient;
+  logic [22:0] bound_right_next_remainder;
+  logic [8:0]  bound_right_next_quotient;
+  logic [22:0] origin_left_next_remainder;
+  logic [8:0]  origin_left_next_quotient;
+  logic [22:0] origin_right_next_remainder;
+  logic [8:0]  origin_right_next_quotient;
+  logic [8:0]  left_quotient;
+  logic [8:0]  right_quotient;
+  logic        bound_valid;
+  logic        limit_valid;
+  logic [22:0] bound_slope_magnitude;
+  logic [22:0] limit_slope_magnitude;
+
+  divider #(
+    .DIVISOR_WIDTH  (23),
+    .QUOTIENT_WIDTH (9),
+    .LOAD_PHASE     (0),
+    .LAST_PHASE     (2)
+  ) u_origin_left (
+    .clk            (clk),
+    .rst            (rst),
+    .scan_en        (scan_en),
+    .stall          (stall),
+    .in_valid       (origin_valid),
+    .valid          (origin_valid),
+    .in_remainder   ({1'b0, left_distance[30:9]}),
+    .in_quotient    (left_distance[8:0]),
+    .divisor        (origin_slope_magnitude),
+    .remainder      (origin_left_remainder),
+    .quotient       (),
+    .next_remainder (origin_left_next_remainder),
+    .next_quotient  (origin_left_next_quotient)
+  );
+
+  divider #(
+    .DIVISOR_WIDTH  (23),
+    .QUOTIENT_WIDTH (9),
+    .LOAD_PHASE     (0),
+    .LAST_PHASE     (2)
+  ) u_origin_right (
+    .clk            (clk),
+    .rst            (rst),
+    .scan_en        (scan_en),
+    .stall          (stall),
+    .in_valid       (origin_valid),
+    .valid          (origin_valid),
+    .in_remainder   ({1'b0, right_distance[30:9]}),
+    .in_quotient    (right_distance[8:0]),
+    .divisor        (origin_slope_magnitude),
+    .remainder      (origin_right_remainder),
+    .quotient       (),
+    .next_remainder (origin_right_next_remainder),
+    .next_quotient  (origin_right_next_quotient)
+  );
+
+  divider #(
+    .DIVISOR_WIDTH  (23),
+    .QUOTIENT_WIDTH (9),
+    .LOAD_PHASE     (3),
+    .LAST_PHASE     (2)
+  ) u_bound_left (
+    .clk            (clk),
+    .rst            (rst),
+    .scan_en        (scan_en),
+    .stall          (stall),
+    .in_valid       (origin_valid),
+    .valid          (bound_valid),
+    .in_remainder   (origin_left_next_remainder),
+    .in_quotient    (origin_left_next_quotient),
+    .divisor        (bound_slope_magnitude),
+    .remainder      (),
+    .quotient       (),
+    .next_remainder (bound_left_next_remainder),
+    .next_quotient  (bound_left_next_quotient)
+  );
+
+  divider #(
+    .DIVISOR_WIDTH  (23),
+    .QUOTIENT_WIDTH (9),
+    .LOAD_PHASE     (3),
+    .LAST_PHASE     (2)
+  ) u_bound_right (
+    .clk            (clk),
+    .rst            (rst),
+    .scan_en        (scan_en),
+    .stall          (stall),
+    .in_valid       (origin_valid),
+    .valid          (bound_valid),
+    .in_remainder   (origin_right_next_remainder),
+    .in_quotient    (origin_right_next_quotient),
+    .divisor        (bound_slope_magnitude),
+    .remainder      (),
+    .quotient       (),
+    .next_remainder (bound_right_next_remainder),
+    .next_quotient  (bound_right_next_quotient)
+  );
+
+  // The last stage takes two steps and holds the quotient in phases 2 and 3
+  divider #(
+    .DIVISOR_WIDTH  (23),
+    .QUOTIENT_WIDTH (9),
+    .LOAD_PHASE     (3),
+    .LAST_PHASE     (1)
+  ) u_limit_left (
+    .clk            (clk),
+    .rst            (rst),
+    .scan_en        (scan_en),
+    .stall          (stall),
+    .in_valid       (bound_valid),
+    .valid          (limit_valid),
+    .in_remainder   (bound_left_next_remainder),
+    .in_quotient    (bound_left_next_quotient),
+    .divisor        (limit_slope_magnitude),
+    .remainder      (),
+    .quotient       (left_quotient),
+    .next_remainder (),
+    .next_quotient  ()
+  );
+
+  divider #(
+    .DIVISOR_WIDTH  (23),
+    .QUOTIENT_WIDTH (9),
+    .LOAD_PHASE     (3),
+    .LAST_PHASE     (1)
+  ) u_limit_right (
+    .clk            (clk),
+    .rst            (rst),
+    .scan_en        (scan_en),
+    .stall          (stall),
+    .in_valid       (bound_valid),
+    .valid          (limit_valid),
+    .in_remainder   (bound_right_next_remainder),
+    .in_quotient    (bound_right_next_quotient),
+    .divisor        (limit_slope_magnitude),
+    .remainder      (),
+    .quotient       (right_quotient),
+    .next_remainder (),
+    .next_quotient  ()
+  );
+
+  // Carry the record through the bound stage
+
+  logic               bound_clk;
+  logic               bound_start;
+  logic               bound_last;
+  logic               bound_rule;
+  logic               bound_active;
+  logic               bound_dir;
+  logic               bound_rising;
+  logic [8:0]         bound_ja;
+  logic [9:0]         bound_count;
+  logic [21:0]        bound_xa;
+  logic signed [22:0] bound_slope;
+  logic               bound_left_none;
+  logic               bound_left_far;
+  logic               bound_right_none;
+  logic               bound_right_far;
 
   clock_gate u_bound_gate (
     .clk         (clk),
-    .enable      ((load && origin_valid) || first_step),
+    .enable      (load && origin_valid),
     .test_enable (scan_en),
     .gated_clk   (bound_clk)
   );
 
   always_ff @(posedge bound_clk) begin
-    if (load) begin
-      bound_start           <= origin_start;
-      bound_last            <= origin_last;
-      bound_rule            <= origin_rule;
-      bound_active          <= origin_active;
-      bound_dir             <= origin_dir;
-      bound_rising          <= rising;
-      bound_ja              <= origin_ja;
-      bound_count           <= origin_count;
-      bound_xa              <= origin_xa[21:0];
-      bound_slope           <= origin_slope;
-      bound_slope_magnitude <= origin_slope_magnitude;
-      bound_left_none       <= left_distance[41];
-      bound_left_far        <= !left_distance[41] && (left_distance[40:31] != 10'd0);
-      bound_left_distance   <= left_distance[30:0];
-      bound_right_none      <= right_distance[41];
-      bound_right_far       <= !right_distance[41] && (right_distance[40:31] != 10'd0);
-      bound_right_distance  <= right_distance[30:0];
-    end else begin
-      bound_left_overflow  <= {1'b0, bound_left_distance[30:9]} >= bound_slope_magnitude;
-      bound_right_overflow <= {1'b0, bound_right_distance[30:9]} >= bound_slope_magnitude;
-      bound_left_high      <= left_high;
-      bound_right_high     <= right_high;
-      if (left_high) begin
-        bound_left_distance[30:8] <= left_top - bound_slope_magnitude;
-      end
-      if (right_high) begin
-        bound_right_distance[30:8] <= right_top - bound_slope_magnitude;
-      end
-    end
+    bound_start           <= origin_start;
+    bound_last            <= origin_last;
+    bound_rule            <= origin_rule;
+    bound_active          <= origin_active;
+    bound_dir             <= origin_dir;
+    bound_rising          <= rising;
+    bound_ja              <= origin_ja;
+    bound_count           <= origin_count;
+    bound_xa              <= origin_xa[21:0];
+    bound_slope           <= origin_slope;
+    bound_slope_magnitude <= origin_slope_magnitude;
+    bound_left_none       <= origin_left_none;
+    bound_left_far        <= origin_left_far;
+    bound_right_none      <= origin_right_none;
+    bound_right_far       <= origin_right_far;
   end
 
-  // Divide the distances by |m|, quotients saturating at 512
+  // Carry the record through the limit stage
 
   logic               limit_clk;
-  logic               limit_valid;
   logic               limit_start;
   logic               limit_last;
   logic               limit_rule;
@@ -597,15 +735,10 @@ module edge_setup #(
   logic [9:0]         limit_count;
   logic [21:0]        limit_xa;
   logic signed [22:0] limit_slope;
-  logic [22:0]        limit_slope_magnitude;
   logic               limit_left_none;
   logic               limit_left_far;
-  logic               limit_left_high;
   logic               limit_right_none;
   logic               limit_right_far;
-  logic               limit_right_high;
-  logic [7:0]         left_quotient;
-  logic [7:0]         right_quotient;
 
   clock_gate u_limit_gate (
     .clk         (clk),
@@ -627,46 +760,10 @@ module edge_setup #(
     limit_slope           <= bound_slope;
     limit_slope_magnitude <= bound_slope_magnitude;
     limit_left_none       <= bound_left_none;
-    limit_left_far        <= bound_left_far || bound_left_overflow;
-    limit_left_high       <= bound_left_high;
+    limit_left_far        <= bound_left_far;
     limit_right_none      <= bound_right_none;
-    limit_right_far       <= bound_right_far || bound_right_overflow;
-    limit_right_high      <= bound_right_high;
+    limit_right_far       <= bound_right_far;
   end
-
-  divider #(
-    .DIVISOR_WIDTH  (23),
-    .QUOTIENT_WIDTH (8),
-    .LOAD_STEP      (1'b1)
-  ) u_left_divider (
-    .clk           (clk),
-    .scan_en       (scan_en),
-    .load          (load && bound_valid),
-    .iterate       (iterate && limit_valid),
-    .in_remainder  (bound_left_distance[30:8]),
-    .in_dividend   (bound_left_distance[7:0]),
-    .in_divisor    (bound_slope_magnitude),
-    .divisor       (limit_slope_magnitude),
-    .out_remainder (),
-    .out_quotient  (left_quotient)
-  );
-
-  divider #(
-    .DIVISOR_WIDTH  (23),
-    .QUOTIENT_WIDTH (8),
-    .LOAD_STEP      (1'b1)
-  ) u_right_divider (
-    .clk           (clk),
-    .scan_en       (scan_en),
-    .load          (load && bound_valid),
-    .iterate       (iterate && limit_valid),
-    .in_remainder  (bound_right_distance[30:8]),
-    .in_dividend   (bound_right_distance[7:0]),
-    .in_divisor    (bound_slope_magnitude),
-    .divisor       (limit_slope_magnitude),
-    .out_remainder (),
-    .out_quotient  (right_quotient)
-  );
 
   // Find where X(k) crosses the band edges
 
@@ -720,10 +817,8 @@ module edge_setup #(
     cross_count  <= limit_count;
     cross_xa     <= limit_xa;
     cross_slope  <= limit_slope;
-    cross_left   <= first_past(limit_left_none, limit_left_far, {limit_left_high, left_quotient},
-                               limit_count);
-    cross_right  <= first_past(limit_right_none, limit_right_far,
-                               {limit_right_high, right_quotient}, limit_count);
+    cross_left   <= first_past(limit_left_none, limit_left_far, left_quotient, limit_count);
+    cross_right  <= first_past(limit_right_none, limit_right_far, right_quotient, limit_count);
   end
 
   // Split the edge into steps and runs
@@ -877,32 +972,42 @@ module edge_setup #(
   );
 
   // Run crossings are in the band, so 22 bits of X(k) are enough
-  always_ff @(posedge offset_clk) begin
+  logic [43:0] offset_level4;
+
+  always_comb begin
     logic [21:0] rows [7];
     logic [43:0] level1 [2];
     logic [43:0] level2;
     logic [43:0] level3;
-    logic [43:0] level4;
 
-    if (phase == 2'd2) begin
+    rows[0] = phase[PHASE_OFFSET][0] ? offset_sum : step_xa;
+    rows[1] = phase[PHASE_OFFSET + 1][0] ? offset_carry : 22'd0;
+    for (int i = 0; i < 5; i++) begin
+      if (phase[PHASE_OFFSET + 2 + i][0]) begin
+        rows[i + 2] = (i < 4 && step_run_offset[i + 5]) ? step_slope[21:0] << (i + 5) : 22'd0;
+      end else begin
+        rows[i + 2] = step_run_offset[i] ? step_slope[21:0] << i : 22'd0;
+      end
+    end
+    level1[0]     = csa22(rows[0], rows[1], rows[2]);
+    level1[1]     = csa22(rows[3], rows[4], rows[5]);
+    level2        = csa22(level1[0][21:0], level1[0][43:22], level1[1][21:0]);
+    level3        = csa22(level2[21:0], level2[43:22], level1[1][43:22]);
+    offset_level4 = csa22(level3[21:0], level3[43:22], rows[6]);
+  end
+
+  // Add the two rows in phase 2
+  always_ff @(posedge offset_clk) begin
+    if (phase[PHASE_OFFSET + 7] == 2'd2) begin
       offset_sum <= offset_sum + offset_carry;
     end else begin
-      rows[0] = phase[0] ? offset_sum : step_xa;
-      rows[1] = phase[0] ? offset_carry : 22'd0;
-      for (int i = 0; i < 5; i++) begin
-        if (phase[0]) begin
-          rows[i + 2] = (i < 4 && step_run_offset[i + 5]) ? step_slope[21:0] << (i + 5) : 22'd0;
-        end else begin
-          rows[i + 2] = step_run_offset[i] ? step_slope[21:0] << i : 22'd0;
-        end
-      end
-      level1[0]    = csa22(rows[0], rows[1], rows[2]);
-      level1[1]    = csa22(rows[3], rows[4], rows[5]);
-      level2       = csa22(level1[0][21:0], level1[0][43:22], level1[1][21:0]);
-      level3       = csa22(level2[21:0], level2[43:22], level1[1][43:22]);
-      level4       = csa22(level3[21:0], level3[43:22], rows[6]);
-      offset_sum   <= level4[21:0];
-      offset_carry <= level4[43:22];
+      offset_sum <= offset_level4[21:0];
+    end
+  end
+
+  always_ff @(posedge offset_clk) begin
+    if (phase[PHASE_OFFSET + 8] != 2'd2) begin
+      offset_carry <= offset_level4[43:22];
     end
   end
 
@@ -984,11 +1089,11 @@ module edge_setup #(
       cross_valid    <= 1'b0;
       part_valid     <= 1'b0;
       step_valid     <= 1'b0;
-    end else if (load) begin
+    end else if (load_valid) begin
       order_valid    <= in_valid;
       span_valid     <= order_valid;
       multiply_valid <= span_valid;
-      origin_valid   <= divide_valid[4];
+      origin_valid   <= divide_valid[9];
       bound_valid    <= origin_valid;
       limit_valid    <= bound_valid;
       cross_valid    <= limit_valid;
@@ -1002,7 +1107,7 @@ module edge_setup #(
     if (rst) begin
       bundle_loaded <= 1'b0;
     end else if (!stall) begin
-      bundle_loaded <= (phase == 2'd3) && step_valid
+      bundle_loaded <= (phase[PHASE_VALID] == 2'd3) && step_valid
                     && (step_add || step_remove || step_run || step_last);
     end
   end

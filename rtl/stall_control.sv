@@ -9,31 +9,35 @@ module stall_control (
   output logic stall_edge_setup
 );
 
-  // One copy per front unit, so that each drives only its own region's
-  // enables; keep stops synthesis from merging the copies.
-  (* keep *) logic edge_in_stall_q;
-  (* keep *) logic die_table_stall_q;
-  (* keep *) logic transform_stall_q;
-  (* keep *) logic edge_setup_stall_q;
+  // One copy per front unit, so that each drives only its own unit's
+  // enables. Each copy is a module of its own, because synthesis merges
+  // equal flip-flops within a module even when they are marked keep.
+  stall_register u_edge_in_stall (
+    .clk           (clk),
+    .rst           (rst),
+    .conflict_next (conflict_next),
+    .stall         (stall_edge_in)
+  );
 
-  // Register the conflict flag
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      edge_in_stall_q <= 1'b0;
-      die_table_stall_q <= 1'b0;
-      transform_stall_q <= 1'b0;
-      edge_setup_stall_q <= 1'b0;
-    end else begin
-      edge_in_stall_q <= conflict_next;
-      die_table_stall_q <= conflict_next;
-      transform_stall_q <= conflict_next;
-      edge_setup_stall_q <= conflict_next;
-    end
-  end
+  stall_register u_die_table_stall (
+    .clk           (clk),
+    .rst           (rst),
+    .conflict_next (conflict_next),
+    .stall         (stall_die_table)
+  );
 
-  assign stall_edge_in = edge_in_stall_q;
-  assign stall_die_table = die_table_stall_q;
-  assign stall_transform = transform_stall_q;
-  assign stall_edge_setup = edge_setup_stall_q;
+  stall_register u_transform_stall (
+    .clk           (clk),
+    .rst           (rst),
+    .conflict_next (conflict_next),
+    .stall         (stall_transform)
+  );
+
+  stall_register u_edge_setup_stall (
+    .clk           (clk),
+    .rst           (rst),
+    .conflict_next (conflict_next),
+    .stall         (stall_edge_setup)
+  );
 
 endmodule

@@ -108,6 +108,28 @@ module transform (
 
   assign load = (phase == 2'd3) && !stall;
 
+  // Count the phase again for each half of every wide select, so that no
+  // select drives more than about 32 loads after the multiplexers merge
+  // into the Booth rows
+  localparam int SELECT_X      = 0;
+  localparam int SELECT_Y      = 2;
+  localparam int SELECT_A      = 4;
+  localparam int SELECT_B      = 6;
+  localparam int SELECT_BASE   = 8;
+  localparam int SELECT_OFFSET = 10;
+
+  logic [1:0] select_phase [12];
+
+  for (genvar c = 0; c < 12; c++) begin : g_select_phase
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        select_phase[c] <= 2'd0;
+      end else if (!stall) begin
+        select_phase[c] <= select_phase[c] + 2'd1;
+      end
+    end
+  end
+
   // Valid bits
   logic input_valid;
 
@@ -213,8 +235,6 @@ module transform (
 
   // Arithmetic pipeline
   logic               pipeline_clk;
-  logic               vertex;
-  logic               vertical;
   logic signed [23:0] coordinate_x;
   logic signed [23:0] coordinate_y;
   logic [2*WIDTH-1:0] product_a;
@@ -245,19 +265,30 @@ module transform (
     .gated_clk   (pipeline_clk)
   );
 
-  // Choose the vertex and the output coordinate of this phase
-  assign vertex       = phase[1];
-  assign vertical     = phase[0];
-  assign coordinate_x = vertex ? vertex_x[1] : vertex_x[0];
-  assign coordinate_y = vertex ? vertex_y[1] : vertex_y[0];
+  // Choose the vertex (phase bit 1) and the output coordinate (phase bit 0)
+  logic [23:0]        factor_a;
+  logic [23:0]        factor_b;
+  logic signed [24:0] base_x;
+  logic signed [24:0] base_y;
+
+  for (genvar i = 0; i < 24; i++) begin : g_select
+    assign coordinate_x[i] = select_phase[SELECT_X + i / 12][1] ? vertex_x[1][i] : vertex_x[0][i];
+    assign coordinate_y[i] = select_phase[SELECT_Y + i / 12][1] ? vertex_y[1][i] : vertex_y[0][i];
+    assign factor_a[i]     = select_phase[SELECT_A + i / 12][0] ? digits_c[i] : digits_a[i];
+    assign factor_b[i]     = select_phase[SELECT_B + i / 12][0] ? digits_d[i] : digits_b[i];
+  end
 
   // Multiply x by a or c and y by b or d
-  assign product_a = booth_product(vertical ? digits_c : digits_a, coordinate_x);
-  assign product_b = booth_product(vertical ? digits_d : digits_b, coordinate_y);
+  assign product_a = booth_product(factor_a, coordinate_x);
+  assign product_b = booth_product(factor_b, coordinate_y);
 
   // Add the translation to the coordinate itself
-  assign base = vertical ? 25'(coordinate_y) + 25'(translation_y)
-                         : 25'(coordinate_x) + 25'(translation_x);
+  assign base_x = 25'(coordinate_x) + 25'(translation_x);
+  assign base_y = 25'(coordinate_y) + 25'(translation_y);
+
+  for (genvar i = 0; i < 25; i++) begin : g_base
+    assign base[i] = select_phase[SELECT_BASE + i / 13][0] ? base_y[i] : base_x[i];
+  end
 
   always_ff @(posedge pipeline_clk) begin
     sum_a         <= product_a[WIDTH-1:0];
@@ -302,7 +333,12 @@ module transform (
   // takes -1 to 0
   assign negative = high_register[26] && !(carry_in && high_ones);
   assign round_up = half && (sticky || !negative);
-  assign offset   = phase[0] ? band_offset : tile_offset;
+
+  // Choose the band offset for x and the tile offset for y
+  for (genvar i = 0; i < 28; i++) begin : g_offset
+    assign offset[i] = select_phase[SELECT_OFFSET + i / 14][0] ? band_offset[i] : tile_offset[i];
+  end
+
   assign result   = 28'($signed(high_register)) + offset + 28'(carry_in) + 28'(round_up);
 
   // Write each coordinate in its phase
