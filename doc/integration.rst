@@ -56,7 +56,8 @@ block its share.
 Hand-off views
 --------------
 
-``make handoff`` writes the GDS, the LEF abstract, Liberty timing views (one
+The chip top receives the GDS, the LEF abstract, Liberty timing views (one
 per corner, each written in a session with only that corner loaded), the
-scan-inserted netlist, the SPEF and the SDC of each mode into
-``build/handoff/``, with the measured insertion delay of each clock.
+scan-inserted netlist, the SPEF and the SDC of each mode, with the measured
+insertion delay of each clock. The README states which of these the current
+release provides.

@@ -5,7 +5,8 @@ Spinebill-RAST rasterizes the edges of one die's pattern into one band of
 ``FILL_COLUMNS`` pixels, eight samples per pixel, after moving the edges by
 that die's affine correction. This page specifies everything that can be seen
 at the ports and registers, so that you can build a model or a testbench from
-it alone. ``FILL_COLUMNS`` is written W below. W is 64 in this release.
+it alone. ``FILL_COLUMNS`` is written W below. W is 32 in this
+release, and 64 is also supported.
 
 Ports
 -----
@@ -237,8 +238,9 @@ cycles. Row ``r`` of a job takes ``E + S + 1`` cycles of the rasterizer, where `
 is the number of runs in the row (carried and new) and ``S`` the number of
 steps among its entries. A job adds at most two cycles. The dose stream needs
 W/32 cycles per row. Row buffers hold one job each, two in all, so the slower
-of the two sets the rate over a job. At E = 7, S = 0 and W = 64 a job takes
-514 cycles or less, 7.97 Gpixel/s at 1.0 GHz.
+of the two sets the rate over a job. At E = 7 and S = 0 a job takes 514 cycles
+or less, which is 3.98 Gpixel/s at W = 32 and 7.97 Gpixel/s at W = 64, at
+1.0 GHz.
 
 Registers
 ---------

@@ -56,6 +56,17 @@ rasterized, and job ``n - 1`` drains from its row buffer.
 Main sizes
 ----------
 
+Fill columns
+~~~~~~~~~~~~
+
+``FILL_COLUMNS`` (W) is 32 in this release. The plan allowed 64 or 32,
+whichever comes nearer 50,000 placed cells, and the trial synthesis decided
+it: at W = 64 the placed design held about 75,000 cells, and at W = 32 about
+57,000 (tie cells of the unstitched scan inputs left out in both; the runs
+record has the figures). Band width and throughput scale with W, so the
+throughput goal is stated at 64 columns: the rate measured at W = 32 is
+doubled.
+
 Row time
 ~~~~~~~~
 
@@ -66,9 +77,9 @@ broadcast has just written. Left parts of edges that start above the tile cost
 nothing, because setup folds them into the job's initial winding, so ``S`` is
 zero in most rows. Each job adds at most two cycles. At the workload's seven
 runs per row a 64-row job takes ``64 * 8 + 2 = 514`` cycles, which gives
-``64 * 64 / 514 = 7.97`` pixels per cycle, or 7.97 Gpixel/s at 1.0 GHz. The
-dose stream needs two cycles per row at W = 64, so it sets the pace only
-below one run per row.
+``64 * W / 514`` pixels per cycle: 3.98 Gpixel/s at W = 32 and 1.0 GHz, or
+7.97 Gpixel/s scaled to 64 columns. The dose stream needs W/32 cycles per row,
+so it sets the pace only below one run per row.
 
 Edge table
 ~~~~~~~~~~

@@ -1,6 +1,6 @@
 // Spinebill-RAST rasterizer channel
 module spinebill_rast #(
-  parameter int FILL_COLUMNS = 64
+  parameter int FILL_COLUMNS = 32
 ) (
   // Clocks and resets
   input  logic         core_clk,

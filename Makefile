@@ -1,0 +1,59 @@
+# Spinebill-RAST build
+
+export FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+WORK      ?= build/spinebill_rast
+RESULTS   = $(WORK)/results/asap7/spinebill_rast/base
+REPORTS   = $(WORK)/reports/asap7/spinebill_rast/base
+SIGNOFF   = signoff/spinebill_rast.toml
+
+# The platform sets DONT_USE_CELLS itself, so only the command line overrides it.
+# DFFHQx4 has no scan twin.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# RTL replaces the file list, for a trial top of your own
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/config.mk PROJECT_DIR=. WORK_HOME=$(WORK) \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' \
+	$(if $(RTL),VERILOG_FILES='$(RTL)')
+
+CHECK = OPENROAD_THREADS=$(NUM_CORES) openroad -threads $(NUM_CORES) -no_init -exit flow/check.tcl
+
+SYNTH_ODB  = $(RESULTS)/1_synth.odb
+PLACED_ODB = $(RESULTS)/3_3_place_gp.odb
+
+.PHONY: all synth floorplan place early check-floorplan ci clean
+
+all: place
+
+# Synthesis and scan swap, then the constraints and cell counts on the netlist
+synth:
+	$(ORFS) synth
+	CHECK_ODB=$(SYNTH_ODB) CHECK_SDC=constraints/func.sdc CHECK_ITEMS="constraints cells" \
+	  CHECK_REPORT=$(REPORTS)/check_synth.rpt $(CHECK)
+
+# Outline, macros, taps and power grid
+floorplan: synth
+	$(ORFS) floorplan
+
+# Pins and global placement, then every flow check on the placed design
+place: floorplan
+	$(ORFS) $(PLACED_ODB)
+	CHECK_ODB=$(PLACED_ODB) CHECK_SDC=constraints/func.sdc CHECK_ITEMS="constraints macros supplies" \
+	  CHECK_REPORT=$(REPORTS)/check_place.rpt $(CHECK)
+
+# Constraints and taps of the placed design, before routing
+early:
+	signoff run $(SIGNOFF) --early $(PLACED_ODB)
+
+check-floorplan:
+	scripts/check_floorplan $(PLACED_ODB)
+
+ci:
+	signoff run $(SIGNOFF) --only lock,design,bench
+	$(MAKE) place
+	$(MAKE) early
+	$(MAKE) check-floorplan
+
+clean:
+	rm -rf $(WORK)

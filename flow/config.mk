@@ -1,0 +1,75 @@
+# Spinebill-RAST flow settings
+
+# Setup
+export PLATFORM        = asap7
+export DESIGN_NAME     = spinebill_rast
+export DESIGN_NICKNAME = spinebill_rast
+export FLOW_DIR        = $(PROJECT_DIR)/flow
+export VERILOG_FILES  ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export FUNC_SDC_FILE   = $(PROJECT_DIR)/constraints/func.sdc
+export SDC_FILE        = $(FUNC_SDC_FILE)
+
+# Leave scan_en free in the flow, so that repair also sees the shift paths
+export FLOW_SCAN_EN_FREE = 1
+
+# Corners: slow for setup, fast for hold, macros typical in both
+MACRO_MASTERS = fakeram_256x128 fakeram_256x64 fakeram7_64x28 fakeregfile_64x64 fakeram7_64x256
+export ASAP7_USE_VT    = LVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The fakeregfile has no layout
+export GDS_ALLOW_EMPTY = fakeram.* fakeregfile.*
+
+# The stage reports trace clock paths through the clock mux select, which
+# never ends; the checks and sign-off report timing instead.
+export SKIP_REPORT_METRICS = 1
+
+# Synthesis
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_HIER_SEPARATOR    = /
+export SYNTH_ARGS              =
+export ADDER_MAP_FILE          =
+export ABC_CLOCK_PERIOD_IN_PS  = 1000
+export POST_SYNTH_TCL          = $(FLOW_DIR)/scan_swap.tcl
+
+# Floorplan
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan.tcl
+export TARGET_UTILIZATION  = 52
+export OUTLINE_RATIO       = 1.6
+export MACRO_ROWS_HALO_X   = 2.16
+export MACRO_ROWS_HALO_Y   = 1.08
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+
+# Macro placement
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+
+# Power grid
+export PDN_TCL               = $(FLOW_DIR)/pdn.tcl
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
+# Pins
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export IO_PLACER_H          = M4 M6
+export IO_PLACER_V          = M5 M7
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place.tcl
+
+# Routability mode spends ten minutes reinflating cells for little gain before
+# the tree exists; global routing judges congestion later.
+export GPL_ROUTABILITY_DRIVEN = 0
+
+# Clock tree: repair after the SDC has been read again with the built tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
+export HOLD_SLACK_MARGIN      = 15
+export SETUP_SLACK_MARGIN     = 0

@@ -1,0 +1,46 @@
+# Power grid
+
+# Connect supplies
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid, with the block's supply pins on the M9 straps
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+# Rails along the rows
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+# Straps over the cells and the SRAMs
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# M6 and M8 both run east-west, so M7 straps under the M9 straps join them.
+# They take about a tenth of the M7 tracks.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.056 -pitch 21.6 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.7
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.7
+
+# Vias
+# Above M6 the default via arrays break the cut spacing, so the cut pitch is set.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# SRAM grid: their M4 supply pins join the M5 straps above
+set sram_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] && [$master getName] ni $sram_masters } {
+    lappend sram_masters [$master getName]
+  }
+}
+set halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) \
+  $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters -halo $halo
+add_pdn_connect -grid sram -layers {M4 M5}

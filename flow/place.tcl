@@ -1,0 +1,4 @@
+# Global placement
+
+# Connect the supplies of the buffers that timing-driven placement added
+global_connect

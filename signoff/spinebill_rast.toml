@@ -1,0 +1,45 @@
+# Spinebill-RAST sign-off configuration
+
+include = "signoff/spinebill_rast.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/spinebill_rast/results/asap7/spinebill_rast/base/1_2_yosys.v"
+odb = "build/spinebill_rast/results/asap7/spinebill_rast/base/6_final.odb"
+gds = "build/spinebill_rast/results/asap7/spinebill_rast/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SRAMs, with the project's behavioural models
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+# Scan flip-flops replace plain ones after synthesis and are stitched in the layout
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flip-flop for its scan twin and stitches the chains by placement"
