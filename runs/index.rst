@@ -1,0 +1,20 @@
+Runs
+====
+
+Each row is one run of the flow on the full-size design. Slack is the worst
+setup slack at the slow corner (SS, 5% derates, 30 ps uncertainty), from
+OpenSTA on the stage's database with estimated parasitics and ideal clocks.
+Hold is not judged before the clock tree. Cells are standard cells without
+taps; ties are the constant drivers of the unstitched scan inputs and are
+left out of the logic count.
+
+=== ========== =============== ============ ======== ======== ====== ========= ====== ======= ============
+Run Commit     Stage reached   W, mapping   WNS (ps) TNS (ps) Hold   Overflow  DRC    Cells   Core (um)
+=== ========== =============== ============ ======== ======== ====== ========= ====== ======= ============
+r01 8d31b69+   global place    64, -noabc   +27      0        n/a    n/a       n/a    75,273  230.7 x 144.2
+r02 8c4c6a2-   global place    32, -noabc   +29      0        n/a    n/a       n/a    60,614  216.9 x 135.5
+r03 8c4c6a2-   global place    32, ABC      +58      0        n/a    n/a       n/a    56,912  214.3 x 133.9
+r04 8c4c6a2    global place    32, ABC      +58      0        n/a    n/a       n/a    56,912  214.3 x 133.9
+=== ========== =============== ============ ======== ======== ====== ========= ====== ======= ============
+
+Records: :doc:`r01_trial_synthesis` (r01 to r03), :doc:`r04_placed_timing` (r04).

@@ -1,0 +1,30 @@
+# Instance boxes of a stage database, by top-level unit
+# Usage: ODB=path BOXES=out.csv openroad -no_init -exit scripts/placement_boxes.tcl
+read_db $::env(ODB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set out [open $::env(BOXES) w]
+
+# Write the die, then one line per instance
+set die [$block getDieArea]
+puts $out [format "die,%.3f,%.3f,%.3f,%.3f" [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+  [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match "TAPCELL*" [$master getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if {[$master isBlock]} {
+    set unit macro
+  } elseif {[regexp {^(u_[a-z_0-9]+)/} $name -> top]} {
+    set unit $top
+  } else {
+    set unit other
+  }
+  puts $out [format "%s,%.3f,%.3f,%.3f,%.3f" $unit [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+close $out
+puts "placement boxes written to $::env(BOXES)"
