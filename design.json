@@ -48,9 +48,32 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "spinebill_rast_tb",
+    "files": [
+      "tb/rast_model_pkg.sv",
+      "tb/spinebill_rast_bench.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=fill_rules",
+      "+test=clipping",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=registers",
+      "+test=overflow",
+      "+test=short_edges"
+    ],
+    "timescale": "1ns/1ps"
+  },
   "spec": "doc/interface.rst",
-  "model": null,
+  "model": "tb/rast_model_pkg.sv",
   "macros": [
     "fakeram_256x128",
     "fakeram_256x64",

@@ -238,8 +238,11 @@ cycles. Row ``r`` of a job takes ``E + S + 1`` cycles of the rasterizer, where `
 is the number of runs in the row (carried and new) and ``S`` the number of
 steps among its entries. A job adds at most two cycles. The dose stream needs
 W/32 cycles per row. Row buffers hold one job each, two in all, so the slower
-of the two sets the rate over a job. At E = 7 and S = 0 a job takes 514 cycles
-or less, which is 3.98 Gpixel/s at W = 32 and 7.97 Gpixel/s at W = 64, at
+of the two sets the rate over a job. A job is ready to rasterize once all its
+entries are inserted, which is at most 200 cycles after its last beat was
+accepted while the front is not stalled, so the rasterizer sets the pace when
+each job's beats arrive that long before the previous job is done. At
+E = 7 and S = 0 a job takes 514 cycles or less, which is 3.98 Gpixel/s at W = 32 and 7.97 Gpixel/s at W = 64, at
 1.0 GHz.
 
 Registers
@@ -314,9 +317,12 @@ Resets
 ------
 
 ``core_rst_n`` and ``cfg_rst_n`` are asynchronous at the pins and pass
-through two-flop synchronizers, on ``core_clk`` and on ``cfg_clk``. A domain is
-in reset from the second edge of its clock after its pin falls to the second
-edge after it rises.
+through two-flop synchronizers, on ``core_clk`` and on ``cfg_clk``. Counting
+the rising edges of the domain's clock after a pin changes, the domain's
+registers take their reset values at the third edge after the pin falls and
+keep them through the second edge after the pin rises. The third edge after
+the pin rises is the domain's first edge out of reset. "In reset" below means
+this interval.
 
 Core reset
 ~~~~~~~~~~
