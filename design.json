@@ -56,13 +56,14 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 6,
     "plusargs": [
       "+test=workload",
       "+test=fill_rules",
       "+test=clipping",
       "+test=random +seed=1",
       "+test=random +seed=2",
+      "+test=random +seed=3",
       "+test=backpressure",
       "+test=core_reset",
       "+test=cfg_reset",

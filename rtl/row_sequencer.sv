@@ -72,6 +72,7 @@ module row_sequencer (
   logic        start_job;
   logic        row_start;
   logic        row_active;
+  logic        empty_row_wait;
   logic [6:0]  row_runs;
   logic [6:0]  current_carried;
   logic [6:0]  current_bucket;
@@ -102,10 +103,15 @@ module row_sequencer (
   assign current_head = row_start ? heads_entry[0][6:0] : bucket_head;
   assign current_slot = row_start ? 6'd0 : slot;
 
+  // Hold an empty row for a second cycle
+  // Every row takes at least two cycles, so that the row heads memory has a
+  // free cycle in each row for the next job's transfer.
+  assign empty_row_wait = row_start && (current_carried == 7'd0) && (current_bucket == 7'd0);
+
   // Read carried runs, then the bucket, then resolve
   assign issue_carried = row_active && (current_carried != 7'd0);
   assign issue_bucket = row_active && (current_carried == 7'd0) && (current_bucket != 7'd0);
-  assign issue_resolve = row_active && (current_carried == 7'd0) && (current_bucket == 7'd0);
+  assign issue_resolve = row_active && !empty_row_wait && (current_carried == 7'd0) && (current_bucket == 7'd0);
   assign issue_preset = start_job;
   assign raster_done = issue_resolve && (row == 6'd63);
 

@@ -556,7 +556,9 @@ package rast_model_pkg;
 
     // Rasterizer cycles of one row and of the job
     function int row_cycles(int r);
-      return row_runs[r] + row_steps[r] + 1;
+      int cycles;
+      cycles = row_runs[r] + row_steps[r] + 1;
+      return (cycles < 2) ? 2 : cycles;
     endfunction
 
     function int raster_cycles();
