@@ -22,7 +22,7 @@ CHECK = OPENROAD_THREADS=$(NUM_CORES) openroad -threads $(NUM_CORES) -no_init -e
 SYNTH_ODB  = $(RESULTS)/1_synth.odb
 PLACED_ODB = $(RESULTS)/3_3_place_gp.odb
 
-.PHONY: all synth floorplan place early check-floorplan ci clean
+.PHONY: all synth floorplan place early check-floorplan fourstate ci clean
 
 all: place
 
@@ -49,8 +49,13 @@ early:
 check-floorplan:
 	scripts/check_floorplan $(PLACED_ODB)
 
+# Four-state power-on run in Icarus
+fourstate:
+	scripts/fourstate_check build/fourstate
+
 ci:
-	signoff run $(SIGNOFF) --only lock,design,bench
+	signoff run $(SIGNOFF) --only lock,design,bench,mutants
+	$(MAKE) fourstate
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan

@@ -30,8 +30,8 @@ Plan review
        written to the memory once the rasterizing job has read that row. A
        row's count stops at 127 and a 128th entry is dropped with
        ``row_overflow``.
-     - ``test=overflow`` (128 entries in one row), ``test=short_edges``
-       (stall cycles per cause)
+     - ``test=overflow`` (more than 127 entries in one row),
+       ``test=short_edges`` (stall cycles per cause)
    * - R2
      - Parts of edges left of the band took active-list slots and broadcast
        cycles in every row. A hatched plane left of the band overflowed the
@@ -78,8 +78,8 @@ Plan review
      - The divider runs during a core reset and restarts at a known phase
        when it ends. ``cfg_rst_n`` is released at least four core cycles
        after ``core_rst_n`` (integration notes).
-     - ``test=core_reset`` and ``test=cfg_reset``; the four-state run from
-       power-on is open (see the README)
+     - ``test=core_reset``, ``test=cfg_reset``, and ``scripts/fourstate_check``
+       (four-state run from power-on)
    * - R8
      - A die entry takes four writes with no write mask, and a job could mix
        old and new words.
@@ -152,3 +152,46 @@ Second review
      - Edge beats carry a ``start`` flag. After a core reset the block
        discards beats until a beat with the flag.
      - ``test=core_reset``
+
+Later findings
+--------------
+
+These came from the trial synthesis and the bench, and changed the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A front that sets up one edge per cycle needs 16 products and a
+       19-stage exact 38-bit divider: 44,000 cells against 15,000 planned,
+       and stages of 1.1 ns or more at the slow corner.
+     - high
+     - The front sets up one edge every four cycles and reuses two
+       multipliers and iterating dividers. A 64-row job at seven runs per row
+       takes about 500 cycles, so the front still has several times the edge
+       rate that such a job needs.
+     - r04 (placed timing), ``test=workload`` (rate), ``test=short_edges``
+       (stall cycles when the front sets the pace)
+   * - L2
+     - Rows with no run and no step took one cycle, so the rasterizer read the
+       row heads memory every cycle and the next job's heads could not be
+       written: the next job started one cycle late for each such row (32
+       cycles after a job with 32 empty rows).
+     - medium
+     - Every row takes at least two cycles, as the requirements state, which
+       leaves the memory a free cycle in each row.
+     - Job-time checks in ``test=workload``, ``test=random``,
+       ``test=core_reset`` and ``test=registers``
+   * - L3
+     - The front's stall copies carried a ``keep`` attribute on their signals,
+       and synthesis still merged them into one flip-flop.
+     - low
+     - Each copy is an instance of its own small module, which the
+       hierarchical synthesis keeps.
+     - Synthesis report of r04 (four ``stall_register`` instances)
