@@ -2360,6 +2360,11 @@ module spinebill_rast_tb;
       staging_write(9, 3, 32'h1357_9bdf, 4'b0000);
       expect_die(9, "die 9 with no strobes");
 
+      // Entries whose indices differ only in the top bit stay apart
+      set_die(134, die_bits(-321, 654, -987, 210, -4321, 8765, 1));
+      expect_die(134, "die 134");
+      expect_die(6, "die 6 after die 134");
+
       // Unmapped addresses
       unmapped = '{16'h002c, 16'h0030, 16'h0100, 16'h0800, 16'h0ffc, 16'h2000, 16'h3060, 16'h5064, 16'h9068, 16'hfffc};
       foreach (unmapped[i]) begin
