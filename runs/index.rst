@@ -18,3 +18,6 @@ r04 8c4c6a2    global place    32, ABC      +58      0        n/a    n/a       n
 === ========== =============== ============ ======== ======== ====== ========= ====== ======= ============
 
 Records: :doc:`r01_trial_synthesis` (r01 to r03), :doc:`r04_placed_timing` (r04).
+
+Verification runs on the RTL (bench, mutants, four-state run) are recorded in
+:doc:`v01_bench_and_mutants`.

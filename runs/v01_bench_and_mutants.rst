@@ -1,0 +1,84 @@
+Bench, mutants and the four-state run (v01)
+===========================================
+
+These runs judge the RTL, not a layout. They ran on commit 505d15e with
+``signoff run signoff/spinebill_rast.toml --only lock,design,bench,mutants``
+and ``scripts/fourstate_check``.
+
+Bench
+-----
+
+All twelve runs pass, every dose beat matching the reference model::
+
+    PASS  design       14 of 14 items passed, 38 s
+    PASS  bench        15 of 15 items passed, 92 s
+    figures: bench_gpixel_per_s=3.857 bench_fill_columns=32 bench_active_edges_per_row=7.028 bench_stall_cycles=8338 bench_cycles=13123
+
+At 32 columns the workload's 3.857 Gpixel/s is 7.71 Gpixel/s at 64 columns,
+against the goal of 7.6. All 8,338 stall cycles of the workload are
+``STALL_SLOT``: job start beats waiting for a free edge-table half, which is
+how the double-buffered table paces a source that runs ahead. There were no
+insertion conflicts (``STALL_CONFLICT`` 0) and no waits for a row buffer.
+
+Getting there took three changes, each from a failing run:
+
+=============================== ================================================ ==========================================
+Failing run and message         Cause                                            Change
+=============================== ================================================ ==========================================
+``test=clipping``: job 4 took   Rows with no run and no step took one cycle, so  Every row takes at least two cycles (RTL
+256 cycles, model rows give     the rasterizer read the row heads memory every   and model); the requirements say two at
+192                             cycle and the next job's heads could not be      least
+                                written
+``test=core_reset``:            The specification put the domain in reset from   The interface specification counts the
+``edge_tready`` high at the     the second edge; the registers take their reset  third edge, as the synchronizers do; the
+third edge after the pin fell   values one edge later                            bench follows it
+``test=random``: job took 157   The pace check counted from the last beat, but a The specification states when a job's
+cycles, model rows give 128     job's first beat waits until the job before it   first beat may pass, and the check counts
+                                is ready and the one two ahead is done           from there
+=============================== ================================================ ==========================================
+
+A weakness of the pace check: it judges only pairs of jobs where the
+rasterizer set the pace. In ``test=clipping`` and ``test=backpressure`` every
+pair was skipped, so their row times are not judged; the workload (23 jobs),
+random (24), reset (9) and register (6) runs judge them.
+
+Mutants
+-------
+
+::
+
+    PASS  mutants      2 of 2 items passed, 288 s
+    note: survivor 20 (all): rtl/regfile_64x64.sv:13: u_active_list.ren_in stuck at 1 at pin ren_in of u_active_list.u_macro
+    note: survivor 22 (all): rtl/sram_256x128.sv:11: u_die_table.addr_in[7] stuck at 1 at pin addr_in of u_die_table.u_macro
+    note: survivor 29 (all): rtl/edge_setup.sv:408: u_edge_setup.g_divide[0].side[101] inverted
+    note: survivor 103 (control): rtl/stepper.sv:295: u_clock_reset.u_core_reset_sync.stage_q[1] stuck at 1 in 'if (rst) begin', in the logic of u_stepper.multiple_run
+
+27 of 30 over all modules and 19 of 20 in control logic were caught. The
+survivors:
+
+- 22: every run used dies below 128, and reads and writes moved together.
+  ``test=registers`` now writes die 134 and reads die 6 back, and fails on
+  this mutant (checked by hand on a copy of the RTL with the pin tied).
+- 20: reading the active list in every cycle changes no output, because the
+  stepper uses the read data only after a read that it asked for. Only power
+  can tell; no bench can.
+- 29: the inverted bit is the edge's direction, for every edge. That negates
+  every winding count, which neither fill rule can see (a count is zero, or
+  odd, exactly when its negation is). No bench can tell.
+- 103: the stepper's ``multiple_run`` valid bit without its reset. It is
+  loaded in every cycle from a register that is reset, so it is 0 from the
+  second cycle of any reset on, while the outputs are still held. No output
+  shows the difference.
+
+Four-state run
+--------------
+
+``scripts/fourstate_check`` ran the RTL in Icarus from power-on with
+``core_rst_n`` released first and ``cfg_rst_n`` six cycles later, then one
+job::
+
+    FOURSTATE 437 cycles checked, 0 unknown
+    FOURSTATE PASS
+
+With the reset of ``csr_bvalid`` removed (``tests/faults/csr_bvalid_no_reset.patch``)
+it fails, as it should.

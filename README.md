@@ -27,10 +27,10 @@ its timing is already flat; there is no lower level.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Dose output | bit-exact against the reference model | every dose beat of 12 bench runs matches | `signoff run --only bench`, MUTANT_COMMIT |
-| Throughput, scaled to 64 columns | at least 7.6 Gpixel/s | 7.71 (3.857 at 32 columns) | `test=workload`, MUTANT_COMMIT |
-| Active in-band runs per row, workload | at least 7.0 | 7.03 | `test=workload`, MUTANT_COMMIT |
-| Stall cycles, workload | reported | 8,338, all waiting for a job slot; none for insertion or row buffers | `test=workload`, MUTANT_COMMIT |
+| Dose output | bit-exact against the reference model | every dose beat of 12 bench runs matches | `signoff run --only bench`, 505d15e |
+| Throughput, scaled to 64 columns | at least 7.6 Gpixel/s | 7.71 (3.857 at 32 columns) | `test=workload`, 505d15e |
+| Active in-band runs per row, workload | at least 7.0 | 7.03 | `test=workload`, 505d15e |
+| Stall cycles, workload | reported | 8,338, all waiting for a job slot; none for insertion or row buffers | `test=workload`, 505d15e |
 | Setup at SS, core_clk 1.0 GHz | slack not negative, 30 ps uncertainty, 5% OCV | +58 ps after global placement (ideal clocks, estimated parasitics); routed slack not measured | r04, 8c4c6a2 |
 | Hold at SS and FF | slack not negative, 8 ps uncertainty | not measured (no clock tree yet) | |
 | Insertion delay | core_clk at most 350 ps, cfg_clk at most 420 ps | not measured (no clock tree yet) | |
@@ -40,7 +40,7 @@ its timing is already flat; there is no lower level.
 | Static IR drop | at most 3% per rail | not measured (no routed design) | |
 | Cells | about 50,000 placed | 56,912 after global placement, without 10,066 tie cells of the unstitched scan inputs | r04, 8c4c6a2 |
 | Outline | 1.6 to 1, 52% starting utilization | core 214.3 x 133.9 um, 51.86% | r04, 8c4c6a2 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | MUTANT_SCORE | MUTANT_COMMIT |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, and 19 of 20 in control logic (survivors explained in runs/v01_bench_and_mutants.rst) | 505d15e |
 | Coverage | 90% of lines and branches | not run yet | |
 
 The design is off the plan's cell estimate with `FILL_COLUMNS` set: the exact
