@@ -144,7 +144,9 @@ free.
 sealed and transferred and its row buffer is free. For each row it first
 reads the runs carried from the previous row out of ``u_active_list`` and
 then walks the row's bucket in the bank, one entry per cycle. Steps and runs
-go to the stepper, then comes one resolve cycle. It announces its bank claims
+go to the stepper, then comes one resolve cycle. A row with no run and no
+step waits one cycle before its resolve, so that every row leaves the row
+heads memory a free cycle for the next job's transfer. It announces its bank claims
 a cycle ahead to ``edge_table``.
 
 ``stepper`` computes, for one run or step per cycle, the eight values

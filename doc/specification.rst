@@ -71,9 +71,11 @@ Row time
 ~~~~~~~~
 
 The rasterizer spends one cycle on each run and each step of a row, then one
-resolve cycle, so a row takes ``E + S + 1`` cycles. The resolve cycle cannot
-overlap the last broadcast, because resolve reads the counters that the last
-broadcast has just written. Left parts of edges that start above the tile cost
+resolve cycle, so a row takes ``E + S + 1`` cycles, and two at least. The
+resolve cycle cannot overlap the last broadcast, because resolve reads the
+counters that the last broadcast has just written. An empty row is held for
+two cycles so that the row heads memory has a free cycle in every row (see
+*Row heads* below). Left parts of edges that start above the tile cost
 nothing, because setup folds them into the job's initial winding, so ``S`` is
 zero in most rows. Each job adds at most two cycles. At the workload's seven
 runs per row a 64-row job takes ``64 * 8 + 2 = 514`` cycles, which gives
@@ -107,9 +109,7 @@ The inserting job's heads and counts are flip-flops (64 x 14 bits), so an
 insertion never reads ``u_row_heads``. After the job is sealed, row ``r``'s
 word is written into ``u_row_heads`` once the rasterizing job has read row
 ``r``. The memory's single port therefore carries one read and one write per
-row, which fits any row of two cycles or more. Rows of one cycle (no run and
-no step) leave the writes to the cycles after the job, when the rasterizer
-waits for the dose stream anyway.
+row, which fits every row because every row takes two cycles or more.
 
 Stall
 ~~~~~
