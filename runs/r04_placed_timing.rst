@@ -7,6 +7,24 @@ ABC, scan flip-flops swapped in, outline 216.5 x 136.1 um (core 214.3 x
 scripts, global placement with timing-driven repair. It gives the same
 database as r03, which ran the same RTL and settings from a scratch copy.
 
+Synthesized cells per top-level instance (Yosys statistics of the
+hierarchical netlist)::
+
+    u_edge_setup         21082
+    u_fill_array         12002
+    u_edge_table          8010
+    u_transform           5107
+    u_stepper             4393
+    u_csr                 2351
+    u_resolve             2239
+    u_dose_out            1882
+    u_event_counters      1073
+    u_edge_in              880
+    u_die_table_control    833
+    u_row_sequencer        515
+    others                  36
+    total                60423
+
 Timing was read with OpenSTA on ``3_3_place_gp.odb`` at the slow corner with
 the functional constraints (``scan_en`` and ``test_mode`` held low, 5% derates
 and 10% on the SRAMs, 30 ps setup uncertainty), ideal clocks and parasitics

@@ -82,3 +82,14 @@ job::
 
 With the reset of ``csr_bvalid`` removed (``tests/faults/csr_bvalid_no_reset.patch``)
 it fails, as it should.
+
+Coverage
+--------
+
+``signoff run signoff/spinebill_rast.toml --only coverage`` on commit 9619ec6
+(all twelve runs together)::
+
+    PASS  coverage     3 of 3 items passed, 97 s
+    lines_percent 99.02, branches_percent 98.50
+
+Coverage is not yet part of CI.

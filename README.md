@@ -41,7 +41,7 @@ its timing is already flat; there is no lower level.
 | Cells | about 50,000 placed | 56,912 after global placement, without 10,066 tie cells of the unstitched scan inputs | r04, 8c4c6a2 |
 | Outline | 1.6 to 1, 52% starting utilization | core 214.3 x 133.9 um, 51.86% | r04, 8c4c6a2 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, and 19 of 20 in control logic (survivors explained in runs/v01_bench_and_mutants.rst) | 505d15e |
-| Coverage | 90% of lines and branches | not run yet | |
+| Coverage | 90% of lines and branches | 99.0% of lines, 98.5% of branches (not yet in CI) | `signoff run --only coverage`, 9619ec6 |
 
 The design is off the plan's cell estimate with `FILL_COLUMNS` set: the exact
 first crossing of each edge (a 38-bit division) and the fill array's counters
