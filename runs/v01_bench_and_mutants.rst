@@ -93,3 +93,23 @@ Coverage
     lines_percent 99.02, branches_percent 98.50
 
 Coverage is not yet part of CI.
+
+Second bench and the rerun of mutants
+-------------------------------------
+
+A second top-level bench, ``tb/spinebill_rast_second_tb.sv``, was written
+from the interface specification by another author than the first, on the
+same model package. Its twelve runs (``die_rewrite`` and ``row_time`` among
+them) pass on the RTL. It counts for coverage and mutants as an extra bench.
+With it, and with the test of die 134 added to ``test=registers``, commit
+MUTANT2 gave::
+
+    PASS  coverage     3 of 3 items passed, 74 s
+        note: lines: 99.0% by the design's own bench alone, which is what binds at a release
+        note: branches: 98.5% by the design's own bench alone, which is what binds at a release
+    PASS  mutants      2 of 2 items passed, 219 s
+        note: all: 93.3% by the design's own bench alone, which is what binds at a release
+        note: control: 95.0% by the design's own bench alone, which is what binds at a release
+
+Survivor 22 is now caught. Survivors 20, 29 and 103 remain, for the reasons
+given above; neither bench can see them.

@@ -43,3 +43,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flip-flop for its scan twin and stitches the chains by placement"
+
+# A second bench, written from the specification on its own, for coverage and mutants
+[[extra_bench]]
+top = "spinebill_rast_second_tb"
+files = ["tb/rast_model_pkg.sv", "tb/spinebill_rast_second_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=workload", "+test=fill_rules", "+test=clipping", "+test=random +seed=1", "+test=backpressure +seed=2", "+test=core_reset", "+test=cfg_reset", "+test=overflow", "+test=die_rewrite", "+test=short_edges", "+test=row_time", "+test=registers"]
