@@ -102,7 +102,7 @@ from the interface specification by another author than the first, on the
 same model package. Its twelve runs (``die_rewrite`` and ``row_time`` among
 them) pass on the RTL. It counts for coverage and mutants as an extra bench.
 With it, and with the test of die 134 added to ``test=registers``, commit
-MUTANT2 gave::
+cbf0707 gave::
 
     PASS  coverage     3 of 3 items passed, 74 s
         note: lines: 99.0% by the design's own bench alone, which is what binds at a release

@@ -40,8 +40,8 @@ its timing is already flat; there is no lower level.
 | Static IR drop | at most 3% per rail | not measured (no routed design) | |
 | Cells | about 50,000 placed | 56,912 after global placement, without 10,066 tie cells of the unstitched scan inputs | r04, 8c4c6a2 |
 | Outline | 1.6 to 1, 52% starting utilization | core 214.3 x 133.9 um, 51.86% | r04, 8c4c6a2 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 19 of 20 in control logic; the three survivors change no output (runs/v01_bench_and_mutants.rst) | `signoff run --only mutants`, MUTANT2 |
-| Coverage | 90% of lines and branches | 99.0% of lines, 98.5% of branches (not yet in CI) | `signoff run --only coverage`, MUTANT2 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 19 of 20 in control logic; the three survivors change no output (runs/v01_bench_and_mutants.rst) | `signoff run --only mutants`, cbf0707 |
+| Coverage | 90% of lines and branches | 99.0% of lines, 98.5% of branches (not yet in CI) | `signoff run --only coverage`, cbf0707 |
 
 The design is off the plan's cell estimate with `FILL_COLUMNS` set: the exact
 first crossing of each edge (a 38-bit division) and the fill array's counters
