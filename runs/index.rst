@@ -15,7 +15,7 @@ r01 8d31b69+   global place    64, -noabc   +27      0        n/a    n/a       n
 r02 8c4c6a2-   global place    32, -noabc   +29      0        n/a    n/a       n/a    60,614  216.9 x 135.5
 r03 8c4c6a2-   global place    32, ABC      +58      0        n/a    n/a       n/a    56,912  214.3 x 133.9
 r04 8c4c6a2    global place    32, ABC      +58      0        n/a    n/a       n/a    56,912  214.3 x 133.9
-r05 9619ec6    clock tree      32, ABC      -359     -68,188  -861   n/a       n/a    n/a     214.3 x 133.9
+r05 b57edea    clock tree      32, ABC      -359     -68,188  -861   n/a       n/a    n/a     214.3 x 133.9
 === ========== =============== ============ ======== ======== ====== ========= ====== ======= ============
 
 Records: :doc:`r01_trial_synthesis` (r01 to r03), :doc:`r04_placed_timing` (r04),

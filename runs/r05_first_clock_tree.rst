@@ -1,7 +1,7 @@
 First clock tree (r05)
 ======================
 
-r05 continued the r04 settings past placement with the flow's stock clock
+r05 (RTL of commit b57edea, before rows took at least two cycles) continued the r04 settings past placement with the flow's stock clock
 tree settings, to see where the tree stands before any clock work. It reached
 the clock tree; global routing was still running when this record was
 written, so routing figures are not recorded. Timing was read with OpenSTA on
