@@ -31,10 +31,10 @@ its timing is already flat; there is no lower level.
 | Throughput, scaled to 64 columns | at least 7.6 Gpixel/s | 7.71 (3.857 at 32 columns) | `test=workload`, 505d15e |
 | Active in-band runs per row, workload | at least 7.0 | 7.03 | `test=workload`, 505d15e |
 | Stall cycles, workload | reported | 8,338, all waiting for a job slot; none for insertion or row buffers | `test=workload`, 505d15e |
-| Setup at SS, core_clk 1.0 GHz | slack not negative, 30 ps uncertainty, 5% OCV | +58 ps after global placement (ideal clocks, estimated parasitics); routed slack not measured | r04, 8c4c6a2 |
-| Hold at SS and FF | slack not negative, 8 ps uncertainty | not measured (no clock tree yet) | |
-| Insertion delay | core_clk at most 350 ps, cfg_clk at most 420 ps | not measured (no clock tree yet) | |
-| Skew | at most 80 ps | not measured | |
+| Setup at SS, core_clk 1.0 GHz | slack not negative, 30 ps uncertainty, 5% OCV | +58 ps after global placement (ideal clocks); -359 ps after the stock clock tree (estimated parasitics); routed slack not measured | r04, 8c4c6a2; r05, b57edea |
+| Hold at SS and FF | slack not negative, 8 ps uncertainty | -861 ps (SS) and -461 ps (FF) after the stock clock tree, before hold repair | r05, b57edea |
+| Insertion delay | core_clk at most 350 ps, cfg_clk at most 420 ps | stock tree at SS: core_clk 300 to 427 ps; cfg_clk about 2 ns from core_clk's pin | r05, b57edea |
+| Skew | at most 80 ps | stock tree at SS: 127 ps on core_clk | r05, b57edea |
 | Port budgets | edge 400 ps, dose 550 ps, csr 900 ps | in the constraints; `signoff run --early` passes sdc and constrained | r04, 8c4c6a2 |
 | SLVT share | at most 35% of cells | 17.0% after global placement | r04, 8c4c6a2 |
 | Static IR drop | at most 3% per rail | not measured (no routed design) | |
@@ -48,8 +48,9 @@ first crossing of each edge (a 38-bit division) and the fill array's counters
 are larger than the plan allowed. `runs/r01_trial_synthesis.rst` gives the
 counts per unit. Nothing was padded or cut.
 
-Open items, besides the ones marked above: the flow stops at global
-placement; the scan chains are not stitched (each scan input is tied low);
+Open items, besides the ones marked above: the flow in `make` stops at
+global placement, and the clock tree of r05 was a first look with stock
+settings (`runs/r05_first_clock_tree.rst` gives its faults); the scan chains are not stitched (each scan input is tied low);
 the SRAM timing rests on typical-only views with a 10% derate, so every
 SRAM-bound figure is an estimate; the hand-off views (GDS, LEF, Liberty,
 SPEF) are not produced yet.
