@@ -63,8 +63,8 @@ You need the tools that this machine provides: OpenROAD-flow-scripts
 a `SIGNOFF PASS` from `signoff run signoff/spinebill_rast.toml` signs the
 block off.
 
-The test command is `make ci`; it took 19.5 minutes (1,167 s) on this
-15-core machine from a clean clone with an empty HOME, on commit 505d15e. It runs `signoff run
+The test command is `make ci`; it took 21 minutes (1,263 s) on this
+15-core machine from a clean clone with an empty HOME, on commit fecd217. It runs `signoff run
 signoff/spinebill_rast.toml --only lock,design,bench,mutants`, the four-state
 power-on check, the flow through global placement (which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro
@@ -77,6 +77,9 @@ the floorplan check. `.ci/run` installs what it needs and runs it.
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation and routing layers of the placed design |
 | `make fourstate` | four-state power-on run in Icarus; no control output unknown after reset |
+
+Unit benches of the front and the back end are in `tests/unit/`; they are run
+by hand with Verilator and are not part of CI.
 
 ## Documents
 
