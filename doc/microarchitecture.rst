@@ -44,8 +44,9 @@ leave reset together, so their phases stay equal. A stage register that
 passes records loads only in phase 3 while ``stall`` is low, so a record stays
 four unstalled cycles in each stage, and the arithmetic of a stage iterates
 over phases 0 to 2 (and the loading cycle) with registers of its own.
-``stall`` is a registered flag (one copy per unit, each with a ``keep``
-attribute so that synthesis does not merge them). All copies load
+``stall`` is a registered flag with one copy per unit. Each copy is an
+instance of ``stall_register``, because synthesis merges equal flip-flops
+within one module even when they are marked ``keep``. All copies load
 ``conflict_next`` from ``edge_table``.
 
 ``edge_in`` has a two-entry skid buffer on the stream, so ``edge_tready``
