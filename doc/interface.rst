@@ -234,19 +234,19 @@ Throughput
 The block sets up one edge every four cycles, empty and horizontal edges
 included. Its input buffer takes up to two beats back to back after an idle
 period, so over any longer stretch the edge stream takes one beat every four
-cycles. Row ``r`` of a job takes ``E + S + 1`` cycles of the rasterizer, and two
-when that is less, where ``E`` is the number of runs in the row (carried and
-new) and ``S`` the number of steps among its entries. A job adds at most two cycles. The dose stream needs
-W/32 cycles per row. Row buffers hold one job each, two in all, so the slower
-of the two sets the rate over a job. A job's first beat waits in the block
-until the job before it is ready to rasterize and the job two before it is
-rasterized (``STALL_SLOT`` counts the wait). A job is ready to rasterize once
-all its entries are inserted and its row heads moved, at most 300 cycles
-after its last beat was accepted or its first beat stopped waiting, whichever
-is later, while the front is not stalled. The rasterizer sets the pace when
-each job is ready that long before the previous job is done. At
-E = 7 and S = 0 a job takes 514 cycles or less, which is 3.98 Gpixel/s at W = 32 and 7.97 Gpixel/s at W = 64, at
-1.0 GHz.
+cycles. Row ``r`` of a job takes ``E + S + 1`` cycles of the rasterizer, and
+two when that is less, where ``E`` is the number of runs in the row (carried
+and new) and ``S`` the number of steps among its entries. A job adds at most
+two cycles. The dose stream needs W/32 cycles per row. Row buffers hold one
+job each, two in all, so the slower of the two sets the rate over a job. A
+job's first beat waits in the block until the job before it is ready to
+rasterize and the job two before it is rasterized (``STALL_SLOT`` counts the
+wait). A job is ready to rasterize once all its entries are inserted and its
+row heads moved, at most 300 cycles after its last beat was accepted or its
+first beat stopped waiting, whichever is later, while the front is not
+stalled. The rasterizer sets the pace when each job is ready that long before
+the previous job is done. At E = 7 and S = 0 a job takes 514 cycles or less,
+which is 3.98 Gpixel/s at W = 32 and 7.97 Gpixel/s at W = 64, at 1.0 GHz.
 
 Registers
 ---------

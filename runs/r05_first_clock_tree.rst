@@ -1,12 +1,13 @@
 First clock tree (r05)
 ======================
 
-r05 (RTL of commit b57edea, before rows took at least two cycles) continued the r04 settings past placement with the flow's stock clock
-tree settings, to see where the tree stands before any clock work. It reached
-the clock tree; global routing was still running when this record was
-written, so routing figures are not recorded. Timing was read with OpenSTA on
-``4_1_cts.odb`` with propagated clocks, the functional constraints read again
-with the tree built, and parasitics estimated from placement.
+r05 (RTL of commit b57edea, before rows took at least two cycles) continued
+the r04 settings past placement with the flow's stock clock tree settings, to
+see where the tree stands before any clock work. It reached the clock tree;
+global routing was still running when this record was written, so routing
+figures are not recorded. Timing was read with OpenSTA on ``4_1_cts.odb`` with
+propagated clocks, the functional constraints read again with the tree built,
+and parasitics estimated from placement.
 
 Slow corner (SS)::
 
