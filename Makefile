@@ -21,8 +21,13 @@ CHECK = OPENROAD_THREADS=$(NUM_CORES) openroad -threads $(NUM_CORES) -no_init -e
 
 SYNTH_ODB  = $(RESULTS)/1_synth.odb
 PLACED_ODB = $(RESULTS)/3_3_place_gp.odb
+FINAL_ODB  = $(RESULTS)/6_final.odb
+SIGNOFF_OUT = build/signoff/spinebill_rast
 
-.PHONY: all synth floorplan place early check-floorplan fourstate ci clean
+.PHONY: all synth floorplan place early check-floorplan fourstate ci clean \
+	cts route finish signoff own-checks handoff
+
+-include scripts/checks.mk
 
 all: place
 
@@ -41,6 +46,36 @@ place: floorplan
 	$(ORFS) $(PLACED_ODB)
 	CHECK_ODB=$(PLACED_ODB) CHECK_SDC=constraints/func.sdc CHECK_ITEMS="constraints macros supplies" \
 	  CHECK_REPORT=$(REPORTS)/check_place.rpt $(CHECK)
+
+# Clock tree, with repair against the SDC read again
+cts: place
+	$(ORFS) cts
+
+# Global and detailed routing
+route: cts
+	$(ORFS) route
+
+# Fill, GDS and the final netlist
+finish: route
+	$(ORFS) finish
+
+# Full sign-off of both modes, then the project's own checks
+# Not in CI: it rebuilds the design to GDS, which takes hours.
+signoff: finish
+	signoff run $(SIGNOFF) --out $(SIGNOFF_OUT) --record
+	$(MAKE) own-checks
+
+# Views for the chip top: GDS, LEF, Liberty per corner, netlist, SPEF, SDC
+HANDOFF = build/handoff
+handoff:
+	mkdir -p $(HANDOFF)
+	for corner in slow fast; do \
+	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) HANDOFF_ODB=$(FINAL_ODB) \
+	  HANDOFF_SPEF=$(RESULTS)/6_final.spef HANDOFF_SDC=constraints/func.sdc \
+	  openroad -no_init -threads 4 -exit flow/handoff.tcl || exit 1; \
+	done
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/spinebill_rast.gds
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/spinebill_rast.spef
 
 # Constraints and taps of the placed design, before routing
 early:

@@ -29,7 +29,11 @@ if { ![info exists ::env(FLOW_SCAN_EN_FREE)] } {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# A timing model for the chip top is written without the drivers, because
+# it would count them into every arc.
+if { ![info exists ::timing_model_view] } {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # Derates

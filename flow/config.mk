@@ -60,6 +60,9 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export IO_PLACER_H          = M4 M6
 export IO_PLACER_V          = M5 M7
 
+# Scan chains, stitched by the cell locations before the pins are placed
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
 # Placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place.tcl
@@ -68,7 +71,10 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 # the tree exists; global routing judges congestion later.
 export GPL_ROUTABILITY_DRIVEN = 0
 
-# Clock tree: repair after the SDC has been read again with the built tree
+# Clock tree: SRAM pins and the divider held off the tree while it is built,
+# then repair after the SDC has been read again with the built tree
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
 export HOLD_SLACK_MARGIN      = 15

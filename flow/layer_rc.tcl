@@ -7,3 +7,6 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # values.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Estimate clock wires on M5, where the tree's trunks are routed
+set_wire_rc -clock -layer M5

@@ -51,11 +51,15 @@ set_io_pin_constraint -pin_names [ports_matching dose_*] \
   -region [pin_region right [expr { [lindex $south_buffer 3] + $clearance }] \
     [expr { [lindex $north_buffer 1] - $clearance }]]
 
-# AXI4-Lite, clock and resets: north edge, west half
-set north_pins [concat [ports_matching csr_*] [ports_matching core_clk] [ports_matching *_rst_n] \
-  [ports_matching cfg_clk_out]]
+# Clock root: north edge, just west of the middle
+# A central root keeps the longest branch of each clock tree short.
+set_io_pin_constraint -pin_names [ports_matching core_clk] \
+  -region [pin_region top [expr { $die_width / 2 - 6 }] [expr { $die_width / 2 }]]
+
+# AXI4-Lite, forwarded clock and resets: north edge, west half
+set north_pins [concat [ports_matching csr_*] [ports_matching *_rst_n] [ports_matching cfg_clk_out]]
 set_io_pin_constraint -pin_names $north_pins \
-  -region [pin_region top $clearance [expr { $die_width / 2 }]]
+  -region [pin_region top $clearance [expr { $die_width / 2 - 6 }]]
 
 # Scan: south edge, west of the edge table banks
 set west_bank [lindex [lsort -real -index 0 [macro_box fakeram_256x64]] 0]

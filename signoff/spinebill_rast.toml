@@ -50,3 +50,24 @@ top = "spinebill_rast_second_tb"
 files = ["tb/rast_model_pkg.sv", "tb/spinebill_rast_second_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=workload", "+test=fill_rules", "+test=clipping", "+test=random +seed=1", "+test=backpressure +seed=2", "+test=core_reset", "+test=cfg_reset", "+test=overflow", "+test=die_rewrite", "+test=short_edges", "+test=row_time", "+test=registers"]
+
+# Resets are asynchronous at the pins and pass two-flop synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "each reset pin reaches only the first stage of its domain's two-flop synchronizer"
+
+# In shift the reset pins are ordinary inputs timed to core_clk
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "shift mode times the reset pins as core_clk inputs, and the synchronizers shift like every other flop"
+
+# Own checks, each seen to fail on a planted fault
+[[fault]]
+name = "csr_bvalid_no_reset"
+patch = "tests/faults/csr_bvalid_no_reset.patch"
+command = "make fourstate"
+says = "fourstate: FAIL"

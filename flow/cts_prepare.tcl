@@ -1,0 +1,29 @@
+# Before the clock tree
+
+# Take the SRAM clock pins and the clock divider off the tree
+# The tree builder gives macros a tree of their own, which clocked the SRAMs
+# far apart from the registers that feed them. The pins are hung on the
+# register tree's leaves after the tree is built. The divider is clocked from
+# the root net, so that the cfg tree starts early.
+set block [ord::get_db_block]
+set ::held_clock_pins {}
+foreach inst [$block getInsts] {
+  set is_sram [[$inst getMaster] isBlock]
+  set is_divider [regexp {^u_clock_reset/divider_q} [$inst getName]]
+  if { !$is_sram && !$is_divider } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set pin_name [[$iterm getMTerm] getName]
+    if { ($is_sram && ![regexp {^[rw]?clk$} $pin_name]) || ($is_divider && $pin_name != "CLK") } {
+      continue
+    }
+    set net [$iterm getNet]
+    if { $net == "NULL" } {
+      continue
+    }
+    lappend ::held_clock_pins [list $iterm [$net getName] $is_sram]
+    $iterm disconnect
+  }
+}
+utl::info FLW 960 "Held [llength $::held_clock_pins] clock pins off the tree"
