@@ -26,6 +26,10 @@ if { ![info exists ::env(FLOW_SCAN_EN_FREE)] } {
   # Hold scan_en low as in functional use. The flow leaves it free, so that
   # repair also sees the shift paths.
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # Leave the scan_en pin itself untimed in the flow. It is constant in both
+  # modes (0 here, 1 in shift), so repair must not buffer its fan-out.
+  set_false_path -from [get_ports scan_en]
 }
 
 # Drivers and loads

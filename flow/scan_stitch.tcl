@@ -87,19 +87,29 @@ for { set strip 0 } { $strip < $core_chains } { incr strip } {
 # Put the cfg domain on the last chain
 lappend chains [serpentine $flops(cfg)]
 
-# Keep synchronizer first stages away from the chain ends
-proc first_stage { inst } {
-  return [regexp {reset_sync/stage_q\\?\[0\\?\]} [$inst getName]]
+# Follow each synchronizer's first stage by its second stage
+# A first stage may feed only the next stage of its synchronizer, so its
+# scan output goes there too, and a chain never ends on it.
+proc second_stage_after_first { chain } {
+  foreach inst $chain {
+    if { [regexp {^(.*reset_sync/stage_q\\?\[)0(\\?\].*)$} [$inst getName] -> head tail] } {
+      set second_name "${head}1$tail"
+      set second [[ord::get_db_block] findInst $second_name]
+      if { $second == "NULL" || [lsearch -exact $chain $second] < 0 } {
+        utl::error FLW 946 "$second_name is not on the chain of [$inst getName]"
+      }
+      set chain [lsearch -all -inline -exact -not $chain $second]
+      set chain [linsert $chain [expr { [lsearch -exact $chain $inst] + 1 }] $second]
+    }
+  }
+  return $chain
 }
 for { set index 0 } { $index < $chain_count } { incr index } {
-  set chain [lindex $chains $index]
+  set chain [second_stage_after_first [lindex $chains $index]]
   if { [llength $chain] == 0 || [llength $chain] > $chain_limit } {
     utl::error FLW 943 "chain $index has [llength $chain] flops, limit $chain_limit"
   }
-  if { [first_stage [lindex $chain end]] } {
-    set chain [linsert [lrange $chain 0 end-1] end-1 [lindex $chain end]]
-    lset chains $index $chain
-  }
+  lset chains $index $chain
 }
 
 # Remove the port drivers of the scan outputs

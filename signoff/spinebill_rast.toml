@@ -58,12 +58,16 @@ from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "each reset pin reaches only the first stage of its domain's two-flop synchronizer"
 
-# In shift the reset pins are ordinary inputs timed to core_clk
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "shift mode times the reset pins as core_clk inputs, and the synchronizers shift like every other flop"
+# Ports that the interface leaves unused
+[[allow]]
+what = "unread_input"
+names = ["csr_awaddr[0]", "csr_awaddr[1]", "csr_araddr[0]", "csr_araddr[1]", "edge_tdata[122]", "edge_tdata[123]", "edge_tdata[124]", "edge_tdata[125]", "edge_tdata[126]", "edge_tdata[127]"]
+reason = "registers are word-aligned, so the two low address bits are ignored, and edge beat bits 127 to 122 are reserved and ignored"
+
+[[allow]]
+what = "constant_output"
+names = ["csr_bresp[0]", "csr_rresp[0]"]
+reason = "the block answers OKAY or SLVERR only, so the low response bit is always 0"
 
 # Own checks, each seen to fail on a planted fault
 [[fault]]
