@@ -25,7 +25,7 @@ FINAL_ODB  = $(RESULTS)/6_final.odb
 SIGNOFF_OUT = build/signoff/spinebill_rast
 
 .PHONY: all synth floorplan place early check-floorplan fourstate ci clean \
-	cts route finish signoff own-checks handoff
+	cts route finish signoff own-checks handoff scan-flush
 
 -include scripts/checks.mk
 
@@ -59,6 +59,13 @@ route: cts
 finish: route
 	$(ORFS) finish
 
+# Scan shift simulation of the routed netlist
+scan-flush:
+	scripts/scan_flush
+
+# The project's own checks of the routed design
+own-checks: check-clock-tree check-slvt check-utilization check-scan scan-flush
+
 # Full sign-off of both modes, then the project's own checks
 # Not in CI: it rebuilds the design to GDS, which takes hours.
 signoff: finish
@@ -83,6 +90,7 @@ early:
 
 check-floorplan:
 	scripts/check_floorplan $(PLACED_ODB)
+	scripts/check_scan $(PLACED_ODB)
 
 # Four-state power-on run in Icarus
 fourstate:

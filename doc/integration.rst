@@ -33,6 +33,31 @@ with it: the block discards beats until the next beat with the ``start``
 flag. A configuration reset clears ``BAND_X``, so write it again before the
 next job.
 
+Scan
+----
+
+The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``.
+Chains 0 to 6 hold the 9,403 flip-flops of the ``core_clk`` domain, cut into
+seven strips of the die from west to east, and chain 7 holds the 400
+flip-flops of the ``cfg_clk`` domain. The lengths are listed below. Hold
+``test_mode`` and ``scan_en`` high to shift at up to 100 MHz on ``core_clk``;
+every clock gate then passes the clock and the clock mux passes ``core_clk``
+to the cfg domain. Each chain stays on one clock tree, so no chain has a
+lockup latch.
+
+ASAP7's scan flip-flop has only an inverting output, so each flop inverts the
+bit that it passes on. A chain of odd length delivers the inverse of what
+entered it. The stitcher writes the order of every chain to
+``scan_chains.txt`` beside the routed database.
+
+======= ========= ==============
+Chain   Flops     Polarity
+======= ========= ==============
+0 to 5  1,344     true
+6       1,339     inverted
+7       400       true
+======= ========= ==============
+
 Port budgets
 ------------
 
