@@ -41,16 +41,21 @@ set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 set core [at_mean_arrival core_clk]
+set cfg [at_mean_arrival cfg_clk]
 set forwarded [at_mean_arrival cfg_clk_out]
 
 # Ports on the core clock
-set core_inputs [get_ports {core_rst_n cfg_rst_n edge_tdata[*] edge_tvalid edge_tlast dose_tready
+set core_inputs [get_ports {core_rst_n edge_tdata[*] edge_tvalid edge_tlast dose_tready
   scan_en test_mode scan_in[*]}]
 set core_outputs [get_ports {edge_tready dose_tdata[*] dose_tvalid dose_tlast scan_out[*]}]
 set_input_delay {*}$core -max 4000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 4000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
+
+# Configuration reset, on the clock of its synchronizer
+set_input_delay {*}$cfg -max 4000 [get_ports cfg_rst_n]
+set_input_delay {*}$cfg -min 0 [get_ports cfg_rst_n]
 
 # AXI4-Lite, against the forwarded clock
 set csr_inputs [get_ports {csr_awaddr[*] csr_awvalid csr_wdata[*] csr_wstrb[*] csr_wvalid csr_bready

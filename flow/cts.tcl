@@ -1,14 +1,35 @@
 # Hang the held clock pins back on the tree
-# Each SRAM pin gets a buffer of its own beside the nearest leaf buffer of
-# the register tree, driven from that leaf buffer's input, so that it is
-# clocked with the registers around it and adds no load to their leaf. The
-# divider goes back on the root net.
+# Each SRAM pin gets a buffer of its own, driven from the input of the
+# nearest leaf buffer of the register tree, so that it is clocked with the
+# registers around it and adds no load to their leaf. The buffer stands at
+# the SRAM pin, because the nearest ungated leaf can be far from a corner
+# SRAM, and a long wire behind the buffer gave that SRAM a slow clock edge.
+# The divider goes back on the root net. The mux's test input is fed from
+# the root net through a delay line beside the divider, which stands for the
+# divider's clock-to-output and inverter, so that the cfg domain is clocked
+# about as late in shift as in functional mode.
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
 set added 0
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+set delay_stages 7
 foreach held $::held_clock_pins {
-  lassign $held iterm net_name is_sram
+  lassign $held iterm net_name is_sram is_mux
   set target [$block findNet $net_name]
+  if { $is_mux } {
+    set divider [$block findInst {u_clock_reset/divider_q$_SDFF_PP0_}]
+    lassign [$divider getLocation] x y
+    for { set stage 0 } { $stage < $delay_stages } { incr stage } {
+      set buffer [odb::dbInst_create $block $delay_master test_clock_delay_$stage]
+      set output [odb::dbNet_create $block test_clock_delay_$stage]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $target
+      [$buffer findITerm Y] connect $output
+      $buffer setLocation [expr { $x + ($stage + 4) * 1000 }] $y
+      $buffer setPlacementStatus PLACED
+      set target $output
+    }
+  }
   if { $is_sram } {
     lassign [$iterm getAvgXY] found pin_x pin_y
     set nearest ""
@@ -33,8 +54,7 @@ foreach held $::held_clock_pins {
     $target setSigType CLOCK
     [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
     [$buffer findITerm Y] connect $target
-    lassign [$leaf_buffer getLocation] x y
-    $buffer setLocation $x $y
+    $buffer setLocation [expr { int($pin_x) }] [expr { int($pin_y) }]
     $buffer setPlacementStatus PLACED
     incr added
   }
@@ -49,6 +69,11 @@ global_connect
 # this block.
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC_FILE)
+
+# Free the kit's hold buffers for the repair
+# The platform bars every xp cell. An HB cell gives several times the delay
+# of the smallest buffer, so the SRAM inputs and scan hops need far fewer.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 # Repair setup and hold against the real port budgets
 estimate_parasitics -placement
