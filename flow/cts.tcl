@@ -21,7 +21,7 @@ foreach held $::held_clock_pins {
     lassign [$divider getLocation] x y
     for { set stage 0 } { $stage < $delay_stages } { incr stage } {
       set buffer [odb::dbInst_create $block $delay_master test_clock_delay_$stage]
-      set output [odb::dbNet_create $block test_clock_delay_$stage]
+      set output [odb::dbNet_create $block test_clock_delayed_$stage]
       $output setSigType CLOCK
       [$buffer findITerm A] connect $target
       [$buffer findITerm Y] connect $output
