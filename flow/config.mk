@@ -22,8 +22,8 @@ export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NL
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# The fakeregfile has no layout
-export GDS_ALLOW_EMPTY = fakeram.* fakeregfile.*
+# The SRAM macros have no layout in the kit
+export GDS_ALLOW_EMPTY = fake.*
 
 # The stage reports trace clock paths through the clock mux select, which
 # never ends; the checks and sign-off report timing instead.
