@@ -104,8 +104,28 @@ proc second_stage_after_first { chain } {
   }
   return $chain
 }
+# Keep the divider away from the chain ends
+# It is clocked from the root net, long before the registers, so as the
+# first or last flop of a chain it would make a scan port's register skew.
+# It moves next to its neighbour, between two flops that are no
+# synchronizer pair.
+proc divider_inside { chain } {
+  set names [lmap inst $chain { $inst getName }]
+  set position [lsearch -regexp $names {^u_clock_reset/divider_q}]
+  set last [expr { [llength $chain] - 1 }]
+  if { $position != 0 && $position != $last } {
+    return $chain
+  }
+  set divider [lindex $chain $position]
+  set chain [lreplace $chain $position $position]
+  set target [expr { $position == 0 ? 1 : $last - 1 }]
+  while { [regexp {reset_sync/stage_q\\?\[0} [[lindex $chain [expr { $target - 1 }]] getName]] } {
+    incr target [expr { $position == 0 ? 1 : -1 }]
+  }
+  return [linsert $chain $target $divider]
+}
 for { set index 0 } { $index < $chain_count } { incr index } {
-  set chain [second_stage_after_first [lindex $chains $index]]
+  set chain [divider_inside [second_stage_after_first [lindex $chains $index]]]
   if { [llength $chain] == 0 || [llength $chain] > $chain_limit } {
     utl::error FLW 943 "chain $index has [llength $chain] flops, limit $chain_limit"
   }

@@ -11,7 +11,7 @@ puts $out [format "die,%.3f,%.3f,%.3f,%.3f" [expr {[$die xMin] / double($dbu)}] 
   [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[string match "TAPCELL*" [$master getName]]} {
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
     continue
   }
   set box [$inst getBBox]
