@@ -195,3 +195,13 @@ These came from the trial synthesis and the bench, and changed the plan.
      - Each copy is an instance of its own small module, which the
        hierarchical synthesis keeps.
      - Synthesis report of r04 (four ``stall_register`` instances)
+   * - L4
+     - The divider's restart flag was taken from the core reset
+       synchronizer's first stage, which may go metastable. The crossings
+       check of sign-off found it on the r07 and r08 layouts.
+     - high
+     - The flag marks the first cycle after the core reset, from a register
+       behind the second stage, and the divider restarts one edge later.
+     - ``crossings`` in sign-off (passed on the synthesized netlist of the
+       fix), ``test=core_reset``, ``test=cfg_reset`` and
+       ``scripts/fourstate_check``

@@ -344,8 +344,8 @@ accepted when the core reset began completes with ``SLVERR``; a die entry
 write ended that way has either taken effect whole or not at all. Accesses to
 ``ID`` and ``BAND_X`` are not affected.
 
-``cfg_clk`` keeps running during a core reset. At the ``core_clk`` edge
-where the core reset ends, the divider is set to 0, so ``cfg_clk`` is low for
+``cfg_clk`` keeps running during a core reset. At the first ``core_clk``
+edge out of the core reset, the divider is set to 0, so ``cfg_clk`` is low for
 the following ``core_clk`` period. This can lengthen one low phase to two
 periods, and never makes a short pulse.
 

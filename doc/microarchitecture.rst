@@ -27,8 +27,9 @@ Clocks and resets
 
 ``clock_reset`` holds the divider, the clock mux and the two reset
 synchronizers. The divider register toggles on every ``core_clk`` edge, also
-during a core reset, and is forced to 0 in the cycle where the synchronized
-core reset is high and its previous stage is low (the last reset cycle). Its
+during a core reset, and is forced to 0 in the first cycle after the core
+reset. A register behind the synchronizer's second stage marks that cycle,
+because the first stage may feed nothing but the second. Its
 output goes through ``clock_mux``: ``test_mode`` selects ``core_clk`` instead.
 The mux output is ``cfg_clk`` and drives ``cfg_clk_out`` directly.
 

@@ -14,7 +14,7 @@ if { $scan_enable == "NULL" } {
 lassign $::env(TIELO_CELL_AND_PORT) tie_master_name tie_pin_name
 set tie_master [$db findMaster $tie_master_name]
 set tie_inst [odb::dbInst_create $block $tie_master scan_tie_low]
-set tie_net [odb::dbNet_create $block scan_tie_low]
+set tie_net [odb::dbNet_create $block scan_inputs_low]
 [$tie_inst findITerm $tie_pin_name] connect $tie_net
 
 # Swap every flip-flop

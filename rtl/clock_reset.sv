@@ -9,7 +9,7 @@ module clock_reset (
   output logic cfg_rst
 );
 
-  logic core_rst_ending;
+  logic core_rst_released;
   logic divider_q;
 
   // Synchronize the core reset
@@ -17,14 +17,15 @@ module clock_reset (
     .clk           (core_clk),
     .reset_n_async (core_rst_n),
     .reset         (core_rst),
-    .releasing     (core_rst_ending)
+    .released      (core_rst_released)
   );
 
   // Divide by two, also during reset
-  // The divider starts from a known phase when the core reset ends, so that
-  // the cfg domain leaves its own reset on edges of known phase.
+  // The divider starts from a known phase in the first cycle after the core
+  // reset, so that the cfg domain leaves its own reset on edges of known
+  // phase.
   always_ff @(posedge core_clk) begin
-    if (core_rst_ending) begin
+    if (core_rst_released) begin
       divider_q <= 1'b0;
     end else begin
       divider_q <= ~divider_q;
@@ -44,7 +45,7 @@ module clock_reset (
     .clk           (cfg_clk),
     .reset_n_async (cfg_rst_n),
     .reset         (cfg_rst),
-    .releasing     ()
+    .released      ()
   );
 
 endmodule

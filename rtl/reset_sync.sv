@@ -3,10 +3,11 @@ module reset_sync (
   input  logic clk,
   input  logic reset_n_async,
   output logic reset,
-  output logic releasing
+  output logic released
 );
 
   logic [1:0] stage_q;
+  logic       reset_q;
 
   // Shift the pin level through two flops
   always_ff @(posedge clk) begin
@@ -15,7 +16,13 @@ module reset_sync (
 
   assign reset = ~stage_q[1];
 
-  // Flag the last cycle in reset
-  assign releasing = ~stage_q[1] & stage_q[0];
+  // Flag the first cycle out of reset
+  // Taken after the second stage, because the first stage may only feed the
+  // second.
+  always_ff @(posedge clk) begin
+    reset_q <= reset;
+  end
+
+  assign released = reset_q & ~reset;
 
 endmodule
