@@ -97,7 +97,7 @@ fourstate:
 	scripts/fourstate_check build/fourstate
 
 ci:
-	signoff run $(SIGNOFF) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants
 	$(MAKE) fourstate
 	$(MAKE) place
 	$(MAKE) early
