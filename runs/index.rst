@@ -18,14 +18,16 @@ r04 8c4c6a2    global place    32, ABC      +58      0        n/a    n/a       n
 r05 b57edea    clock tree      32, ABC      -359     -68,188  -861   n/a       n/a    n/a     214.3 x 133.9
 r06 d849a0b-   global route    32, ABC      +11      0        -74    0         n/a    n/a     214.3 x 133.9
 r07 d849a0b    detailed route  32, ABC      +3       0        -0.2   0         n/a    n/a     214.3 x 133.9
-r08 3fd20ad    see below       32, ABC      +24      0        +8.6   0         n/a    66,049  214.3 x 133.9
+r08 3fd20ad    GDS, sign-off   32, ABC      +8.9     0        +4.2   0         0      65,794  214.3 x 133.9
 === ========== =============== ============ ======== ======== ====== ========= ====== ======= ============
 
 From r06 on, the run is stitched for scan, the tree stage repairs hold, and
 its figures come from the clock tree database with propagated clocks (hold at
 FF, 15 ps hold margin in the flow). r06 was stopped during global routing's
-hold repair, and r07 during detailed routing, to free memory for r08. Cells
-of r08 are standard cells without taps at global routing.
+hold repair, and r07 during detailed routing, to free memory for r08. r08's
+figures are sign-off's on the routed database (extracted parasitics, worst of
+all modes and corners; hold at FF), its DRC count is the router's, and its
+cells are standard cells without taps, fillers and ties.
 
 Records: :doc:`r01_trial_synthesis` (r01 to r03), :doc:`r04_placed_timing` (r04),
 :doc:`r05_first_clock_tree` (r05), :doc:`r06_clock_tree_rework` (r06, r07),

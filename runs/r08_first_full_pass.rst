@@ -88,10 +88,10 @@ with a 10% derate, so they are estimates.
 =============================== ============== ============== ==============
 Figure                          SS             TT             FF
 =============================== ============== ============== ==============
-Setup slack, func (ps)          +124           +282           +347
-Hold slack, func (ps)           +39.7          +22.7          +14.2
-Setup slack, shift (ps)         +5,070         +5,364         +5,519
-Hold slack, shift (ps)          +39.7          +22.7          +14.2
+Setup slack, func (ps)          +8.9           +178           +234
+Hold slack, func (ps)           +18.5          +15.1          +4.2
+Setup slack, shift (ps)         +5,070         +5,364         +5,518
+Hold slack, shift (ps)          +18.5          +15.1          +9.1
 core_clk insertion (ps)         225 to 320                    144 to 219
 core_clk skew (ps)              94.9                          75.6
 cfg_clk insertion (ps)          295 to 300                    171 to 176
@@ -106,3 +106,38 @@ Cells: 65,794 standard cells without taps, fillers and ties (19.8% SLVT), 9,803
 scan flops, 55.1% of the core after routing (``scripts/check_cells``). The
 scan shift simulation passed on the routed netlist (all eight chains, 184 s),
 and ``scripts/check_scan`` passed on the routed database.
+
+Sign-off
+--------
+
+``signoff run signoff/spinebill_rast.toml --record`` ran on r08 with the
+pending list of the trial netlist, which named every check that needs a
+routed database. The verdict was SIGNOFF FAIL. Sixteen checks failed only
+because nothing failed under their pending rows (gatesim, equiv, structure,
+placement, macros, grid, routing, antenna, power, drc, lvs, corners,
+parasitics, slack, electrical, record); eleven passed outright, and four
+stayed open::
+
+    fail reset/core_rst_n: ... stage 1 of 2 (u_clock_reset.u_core_reset_sync.stage_q[0]) must feed
+      one flip-flop of its own clock and nothing else, and feeds u_clock_reset.divider_q, ...
+    fail port_skew/func/SS/core_clk: 0.23211 ns (at most 0.05), u_clock_reset/divider_q$_SDFF_PP0_/CLK
+      at 0.01349, mean 0.2456; 1 of 397 port registers over
+    fail drop/VDD: 3.964 % (at most 3), 27.7 mV at u_row_heads/u_macro (154.841, 4.224)
+    fail registers: 2384 of 9972 registers' next states differ from the RTL: ...
+
+The crossings miss is the divider's restart flag, taken from the core reset
+synchronizer's first stage; the RTL now takes it from behind the second stage
+(design review L4). The port skew miss is the divider at the end of scan
+chain 0; the stitcher now keeps it inside its chain. The IR drop is highest
+at the row heads SRAM on the south edge, whose supply reaches the M9 pins only
+through its M4 pins and the M5 straps above it. The RTL comparison cannot pair
+registers that synthesis renamed or merged in the dividers and multipliers,
+while equiv with the synthesized netlist and the bench on both netlists pass.
+None of the four fixes has been laid out yet.
+
+The DRC deck ran on 62 of the die's 308 windows, and 27,051 markers lay in 17
+rules that stock blocks break too, which the check does not judge. LVS has no
+device extraction on ASAP7; it traced the metal to the cells' pins, with the
+SRAMs as black boxes. Power was 57.1 mW with the workload's activity, 36.5 mW of it in the
+SRAMs, whose figure rests on their Liberty views and the 2 mW each that the
+specification adds, so it is an estimate.

@@ -75,3 +75,10 @@ name = "csr_bvalid_no_reset"
 patch = "tests/faults/csr_bvalid_no_reset.patch"
 command = "make fourstate"
 says = "fourstate: FAIL"
+
+[[fault]]
+name = "cut_scan_chain"
+build = "python3 tests/faults/cut_scan_chain.py"
+command = "scripts/scan_flush"
+says = "scan_flush: FAIL"
+needs = ["build/spinebill_rast/results/asap7/spinebill_rast/base/6_final.v", "build/spinebill_rast/results/asap7/spinebill_rast/base/scan_chains.txt"]
