@@ -82,7 +82,8 @@ Figures
 
 Timing is sign-off's (extracted parasitics, propagated clocks, 5% derates,
 one corner per session). Clock figures are from ``scripts/check_clock_tree``
-with the flow's extracted SPEF. SRAM-bound paths rest on typical-only views
+with sign-off's extracted SPEF of each corner (the flow's SPEF gave the same
+figures). SRAM-bound paths rest on typical-only views
 with a 10% derate, so they are estimates.
 
 =============================== ============== ============== ==============
