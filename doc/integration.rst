@@ -37,7 +37,7 @@ Scan
 ----
 
 The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``.
-Chains 0 to 6 hold the 9,403 flip-flops of the ``core_clk`` domain, cut into
+Chains 0 to 6 hold the ``core_clk`` flip-flops (9,403 in r08), cut into
 seven strips of the die from west to east, and chain 7 holds the 400
 flip-flops of the ``cfg_clk`` domain. The lengths are listed below. Hold
 ``test_mode`` and ``scan_en`` high to shift at up to 100 MHz on ``core_clk``;
@@ -57,6 +57,10 @@ Chain   Flops     Polarity
 6       1,339     inverted
 7       400       true
 ======= ========= ==============
+
+These are the chains of the routed design r08. The current RTL has one more
+``core_clk`` flip-flop (the reset synchronizer's restart register), so its
+next layout gives chain 6 1,340 flops and true polarity.
 
 Port budgets
 ------------
