@@ -17,8 +17,12 @@ foreach held $::held_clock_pins {
   lassign $held iterm net_name is_sram is_mux
   set target [$block findNet $net_name]
   if { $is_mux } {
-    set divider [$block findInst {u_clock_reset/divider_q$_SDFF_PP0_}]
-    lassign [$divider getLocation] x y
+    foreach other $::held_clock_pins {
+      set inst [[lindex $other 0] getInst]
+      if { [regexp {^u_clock_reset/divider_q} [$inst getName]] } {
+        lassign [$inst getLocation] x y
+      }
+    }
     for { set stage 0 } { $stage < $delay_stages } { incr stage } {
       set buffer [odb::dbInst_create $block $delay_master test_clock_delay_$stage]
       set output [odb::dbNet_create $block test_clock_delayed_$stage]
