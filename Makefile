@@ -75,7 +75,7 @@ scan-flush:
 	scripts/scan_flush
 
 # The project's own checks of the routed design
-own-checks: check-clock-tree check-slvt check-utilization check-scan scan-flush fourstate
+own-checks: check-clock-tree check-slvt check-utilization check-hold-cells check-scan scan-flush fourstate
 
 # Full sign-off of both modes, then the project's own checks
 # Not in CI: it rebuilds the design to GDS, which takes hours.

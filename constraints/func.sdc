@@ -18,8 +18,10 @@ create_generated_clock -name cfg_clk -source [get_ports core_clk] -divide_by 2 $
 create_generated_clock -name cfg_clk_out -source $clock_mux_out -master_clock cfg_clk -divide_by 1 [get_ports cfg_clk_out]
 
 # Uncertainty
+# The flow reads the hold figure back, so it is kept in a variable.
+set ::hold_uncertainty 8
 set_clock_uncertainty -setup 30 [all_clocks]
-set_clock_uncertainty -hold 8 [all_clocks]
+set_clock_uncertainty -hold $::hold_uncertainty [all_clocks]
 
 # Test controls
 # Select the divided clock at the clock mux, as in every functional use.

@@ -1,8 +1,45 @@
 Spinebill-RAST integration notes
 ================================
 
-The chip top instantiates Spinebill-RAST 32 times, once for each channel of
-the pattern generator.
+Each instance of Spinebill-RAST is one channel of the pattern generator. It
+rasterizes a band of the 2,048-pixel modulator row that is ``FILL_COLUMNS``
+pixels wide. This release is built with 32 fill columns, so the chip top
+instantiates the block 64 times, one instance for each 32-pixel band. The
+``ID`` register reads ``0x53420120`` in this release, and its low byte gives
+the column count.
+
+Band windows
+------------
+
+Each instance takes its band from its own ``BAND_X`` register at address
+``0x0004`` (*Spinebill-RAST interface*, section *Registers*). The register
+holds the band's left edge in panel pixels, as a 22-bit two's complement
+number in bits 21:0. Instance ``i`` covers columns ``32i`` to ``32i + 31`` of
+the modulator row, so write ``BAND_X = P + 32i``, where ``P`` is the panel
+column, in pixels, of the row's first pixel. Write it before you send the
+instance its first job. The table gives the values for ``P = 0``.
+
+======== ============ ============ ==============
+Instance First column Last column  ``BAND_X``
+======== ============ ============ ==============
+0        0            31           ``0x00000000``
+1        32           63           ``0x00000020``
+2        64           95           ``0x00000040``
+31       992          1,023        ``0x000003E0``
+32       1,024        1,055        ``0x00000400``
+62       1,984        2,015        ``0x000007C0``
+63       2,016        2,047        ``0x000007E0``
+``i``    ``32i``      ``32i + 31`` ``32i``
+======== ============ ============ ==============
+
+For ``P`` other than 0, add ``P`` to every value. A negative value is written
+in 22-bit two's complement, so ``BAND_X = -32`` is ``0x003FFFE0``.
+
+*Spinebill-RAST specification* (section *Fill columns*) also allows a build
+with 64 fill columns. That build covers the row with 32 instances, and
+instance ``i`` then takes columns ``64i`` to ``64i + 63`` and
+``BAND_X = P + 64i``. It is a different block with its own layout, and every
+view in these notes is of the 32-column build.
 
 Pins
 ----

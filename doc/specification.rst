@@ -2,8 +2,10 @@ Spinebill-RAST specification
 ============================
 
 Spinebill-RAST is one channel of the pattern generator of a maskless
-fan-out-panel writer. The generator has 32 channels, one for each 64-pixel band
-of a 2,048-pixel modulator row. A channel takes the edges of one die's pattern,
+fan-out-panel writer. Each channel covers a band of the 2,048-pixel modulator
+row that is ``FILL_COLUMNS`` pixels wide, so the generator has 64 channels at
+the 32 columns of this release, or 32 channels at 64 columns (see *Fill
+columns*). A channel takes the edges of one die's pattern,
 moves them by that die's measured offset, rotation and scale, and rasterizes
 them into its band with eight samples per pixel. Each output pixel is a 4-bit
 dose, the number of covered samples. The block is hardened flat in ASAP7 at
@@ -140,6 +142,43 @@ Each pipeline stage has a clock gate with a test enable. SRAM clock pins are
 clocked from the register tree. The targets are an insertion delay of at most
 350 ps on ``core_clk`` and 420 ps on ``cfg_clk``, and a skew of at most 80 ps.
 
+Hold margins
+------------
+
+Hold is repaired twice on the propagated clocks of the built and balanced
+tree, after the tree on placement parasitics and after global routing on its
+own, each time against the 8 ps hold uncertainty of the constraints plus a
+margin. The margin covers the loss of hold slack between the repair's
+parasitics and sign-off's. ``scripts/hold_drift`` measured it per endpoint on
+run r11, for the endpoints within 60 ps of failing:
+
+=================================== ========= ====== ======= ======
+Fast corner, loss of hold slack     Endpoints Worst  0.1%    Median
+=================================== ========= ====== ======= ======
+Tree stage to global routing        18,801    14.7   12.5    -1.0
+Global routing to sign-off          18,538    15.8   10.2    1.0
+Tree stage to sign-off              18,801    20.3   15.4    0.0
+=================================== ========= ====== ======= ======
+
+Losses are in ps, and a negative loss is a gain. The worst slack went from
++9.3 ps after the tree to +10.2 ps after global routing and +2.1 ps at
+sign-off. At the slow corner no loss exceeded 14.5 ps, and hold there had
+30 ps to spare.
+
+The repair after global routing is the last one, so its margin must cover the
+largest loss of any endpoint, and ``HOLD_SLACK_MARGIN`` is 16 ps. The repair
+after the tree only has to leave global routing little to do, so its margin
+covers 99.9% of the endpoints' loss up to global routing, and
+``CTS_HOLD_SLACK_MARGIN`` is 12 ps.
+
+With both corners loaded, OpenSTA gives ``cfg_clk`` the slow corner's late
+arrival through the divider at the fast corner too, 97 ps too late on r11. The
+flow measures the fast corner's arrival in a session of its own after the
+tree, and lowers the hold uncertainty of the paths captured on ``cfg_clk`` or
+on the forwarded clock by the difference, so that hold repair does not delay
+them for nothing. Sign-off loads one corner at a time and needs no such
+correction.
+
 Floorplan
 ---------
 
@@ -189,8 +228,11 @@ the chip's own grid add up, so the chip budget must leave the block its 3%.
 Test
 ----
 
-The block has full scan, with eight chains of at most 1,500 flip-flops that
-are ordered by placement. The cfg domain has a chain of its own. No chain ends on the first stage of
+The block has full scan, with eight chains of at most 1,500 flip-flops. The
+chains are cut from the placement in x strips, and the cfg domain has a chain
+of its own. Once the clock tree is built, each chain is ordered again by the
+tree, so that a hop stays on one leaf buffer or runs from a later clocked leaf
+to an earlier one and needs no hold delay. No chain ends on the first stage of
 a synchronizer. ASAP7's scan flip-flop has only an inverted output, so chains
 invert. The scan ports are declared in the RTL, with ``scan_out`` tied low,
 and the flow stitches the chains.

@@ -85,12 +85,17 @@ export GPL_ROUTABILITY_DRIVEN = 0
 
 # Clock tree
 # The SRAM pins and the divider are held off the tree while it is built.
-# Timing is repaired after the constraints are read again with the tree.
+# Timing is repaired on the propagated clocks after the constraints are read
+# again with the tree and the scan chains are ordered by it.
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
-export HOLD_SLACK_MARGIN      = 15
+# Hold margins, derived in the specification (Hold margins)
+# HOLD_SLACK_MARGIN serves the repair after global routing, and
+# CTS_HOLD_SLACK_MARGIN the one after the tree.
+export HOLD_SLACK_MARGIN      = 16
+export CTS_HOLD_SLACK_MARGIN  = 12
 export SETUP_SLACK_MARGIN     = 0
 
 # Branch balancing after the tree

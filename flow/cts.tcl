@@ -88,9 +88,45 @@ set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/clock_balance.tcl
 
 # Read the constraints for the balanced tree
-# This leaves the clocks ideal for the repair below, as in the runs before the
-# balancing. Global routing repairs hold against the propagated clocks.
+# The signoff SDC helper behind at_mean_arrival propagates every clock once
+# the tree is built, so the repair below sees the built and balanced tree.
+# The clocks are propagated here as well, so that this does not rest on the
+# helper alone.
 read_sdc $::env(FUNC_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Order the scan chains by the built tree
+source $::env(FLOW_DIR)/scan_order.tcl
+global_connect
+
+# Correct the divided clock's late arrival at the fast corner
+# With both corners loaded, OpenSTA gives cfg_clk the slow corner's late
+# arrival through the divider at the fast corner too (97 ps too late on r11),
+# so hold repair would delay every path captured on cfg_clk, or on the
+# forwarded clock, for nothing. The fast corner alone is timed in a session of
+# its own, and the difference comes off those paths' hold uncertainty. At the
+# slow corner, where the flow then reads their hold optimistically, hold does
+# not bind. Paths launched on cfg_clk need no correction, because the early
+# arrival is the fast corner's at both corners.
+sta::worst_slack_cmd max
+set mux_vertex [lindex [[get_pins u_clock_reset/u_cfg_clock_mux/u_cell/Y] vertices] 0]
+set together [dict get [::clock_arrival::edges $mux_vertex rise max] {cfg_clk fast rise}]
+set together [expr { $together * 1e12 }]
+set ::env(LATENCY_ODB) $::env(RESULTS_DIR)/4_1_cfg_latency.odb
+write_db $::env(LATENCY_ODB)
+set output [exec openroad -no_init -no_splash -threads 1 -exit $::env(FLOW_DIR)/cfg_latency.tcl 2>@1]
+file delete $::env(LATENCY_ODB)
+if { ![regexp {late cfg_clk ([-0-9.]+)} $output -> alone] } {
+  utl::error FLW 995 "no fast corner arrival of cfg_clk: $output"
+}
+set late_error [expr { $together - $alone }]
+set corrected [expr { $::hold_uncertainty - $late_error }]
+utl::info FLW 996 [format "cfg_clk late arrival at the fast corner %.1f ps together, %.1f ps alone, hold uncertainty %.1f ps into cfg_clk" \
+  $together $alone $corrected]
+foreach {launch capture} {core_clk cfg_clk cfg_clk_out cfg_clk cfg_clk cfg_clk_out} {
+  set_clock_uncertainty -hold -from [get_clocks $launch] -to [get_clocks $capture] $corrected
+}
 
 # Allow the kit's hold buffers
 # The platform bars every xp cell. An HB cell gives several times the delay of
@@ -99,7 +135,12 @@ read_sdc $::env(FUNC_SDC_FILE)
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 # Repair timing against the port budgets
+# The tree stage repairs hold to its own, smaller margin, and global routing
+# to HOLD_SLACK_MARGIN.
 estimate_parasitics -placement
+set route_margin $::env(HOLD_SLACK_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) $::env(CTS_HOLD_SLACK_MARGIN)
 repair_timing_helper
+set ::env(HOLD_SLACK_MARGIN) $route_margin
 detailed_placement
 check_placement -verbose

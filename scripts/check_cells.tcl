@@ -5,6 +5,7 @@ set odb_file $::env(CHECK_ODB)
 set items $::env(CHECK_ITEMS)
 set slvt_limit $::env(CHECK_SLVT_LIMIT)
 set utilization_limit $::env(CHECK_UTILIZATION_LIMIT)
+set hold_limit $::env(CHECK_HOLD_LIMIT)
 set failures 0
 
 proc fail { message } {
@@ -26,6 +27,7 @@ set dbu [$block getDbUnitsPerMicron]
 # Sort the instances by master class
 set physical [dict create taps 0 "fillers and decaps" 0 ties 0 endcaps 0 "antenna cells" 0]
 set flavors [dict create]
+set hold_cells [dict create]
 set cells 0
 set macros 0
 set cell_area 0.0
@@ -46,6 +48,11 @@ foreach inst [$block getInsts] {
     CORE_ANTENNACELL { dict incr physical "antenna cells" }
     default {
       incr cells
+      set by_master [string match HB* [$master getName]]
+      set by_name [string match hold* [file tail [$inst getName]]]
+      if { $by_master || $by_name } {
+        dict incr hold_cells "[$master getName] [expr { $by_name ? {named hold} : {named otherwise} }]"
+      }
       set flavor other
       regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> flavor
       dict incr flavors $flavor
@@ -99,6 +106,23 @@ if { "utilization" in $items } {
     } else {
       pass $figure
     }
+  }
+}
+
+# Hold cells
+# A cell counts by its master (every HB delay cell) or by its name (every
+# cell that hold repair named), so that neither escapes the count.
+if { "hold" in $items } {
+  set total 0
+  dict for {kind count} $hold_cells {
+    puts "check_cells: hold cells $kind: $count"
+    incr total $count
+  }
+  set figure "hold cells $total of $cells cells, limit $hold_limit"
+  if { $total > $hold_limit } {
+    fail $figure
+  } else {
+    pass $figure
   }
 }
 

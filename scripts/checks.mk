@@ -10,7 +10,7 @@ CHECKS   ?= build/checks
 # Keep the including file's default goal
 checks_default_goal := $(.DEFAULT_GOAL)
 
-.PHONY: check-clock-tree check-slvt check-utilization check-scan
+.PHONY: check-clock-tree check-slvt check-utilization check-hold-cells check-scan
 
 check-clock-tree:
 	scripts/check_clock_tree $(if $(filter 1,$(ESTIMATE)),--estimate,--spef-dir $(SPEF_DIR)) \
@@ -21,6 +21,9 @@ check-slvt:
 
 check-utilization:
 	scripts/check_cells --only utilization $(ODB)
+
+check-hold-cells:
+	scripts/check_cells --only hold $(ODB)
 
 check-scan:
 	scripts/check_scan --report $(CHECKS)/scan_chains.rpt $(ODB)
