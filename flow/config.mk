@@ -74,6 +74,11 @@ export IO_PLACER_V          = M5 M7
 # follow the cell locations and the pin placer sees the stitched scan ports.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
+# Scan order after the tree
+# Leaves clocked within this many ps may follow each other in either order,
+# which keeps the chains' wire short.
+export SCAN_ORDER_WINDOW = 2
+
 # Placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place.tcl
@@ -92,15 +97,20 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
 # Hold margins, derived in the specification (Hold margins)
-# HOLD_SLACK_MARGIN serves the repair after global routing, and
-# CTS_HOLD_SLACK_MARGIN the one after the tree.
-export HOLD_SLACK_MARGIN      = 16
-export CTS_HOLD_SLACK_MARGIN  = 12
+# flow/hold_repair.tcl repairs hold after the tree, after global routing and
+# on the routed design, so the stock repair after global routing fixes setup
+# alone.
+export HOLD_SLACK_MARGIN       = -1000
+export CTS_HOLD_SLACK_MARGIN   = 5
+export ROUTE_HOLD_SLACK_MARGIN = 5
+export ECO_HOLD_SLACK_MARGIN   = 2
+export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route_hold.tcl
 export SETUP_SLACK_MARGIN     = 0
 
 # Branch balancing after the tree
-# Branches clocked more than 12 ps before or 30 ps after the median sink get
-# delay buffers or are fed a level higher.
+# Branches clocked more than 4 ps before or 20 ps after the median sink get
+# delay buffers or are fed a level higher. An early branch that launches into
+# a later one needs hold cells, so the window is tight below the median.
 export CLOCK_BALANCE_BUFFER = BUFx4_ASAP7_75t_SL
-export CLOCK_BALANCE_BELOW  = 12
-export CLOCK_BALANCE_ABOVE  = 30
+export CLOCK_BALANCE_BELOW  = 4
+export CLOCK_BALANCE_ABOVE  = 20

@@ -135,12 +135,9 @@ foreach {launch capture} {core_clk cfg_clk cfg_clk_out cfg_clk cfg_clk cfg_clk_o
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 # Repair timing against the port budgets
-# The tree stage repairs hold to its own, smaller margin, and global routing
-# to HOLD_SLACK_MARGIN.
 estimate_parasitics -placement
-set route_margin $::env(HOLD_SLACK_MARGIN)
-set ::env(HOLD_SLACK_MARGIN) $::env(CTS_HOLD_SLACK_MARGIN)
-repair_timing_helper
-set ::env(HOLD_SLACK_MARGIN) $route_margin
+repair_timing_helper -setup
+source $::env(FLOW_DIR)/hold_repair.tcl
+repair_hold $::env(CTS_HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose

@@ -26,8 +26,9 @@ source $::env(FLOW_DIR)/scan_rules.tcl
 set block [ord::get_db_block]
 set ::dbu [$block getDbUnitsPerMicron]
 
-# Leaves clocked within this many ps of each other may follow in any order
-set ::scan_order_window 5.0
+# Leaves clocked within SCAN_ORDER_WINDOW ps of each other may follow in any
+# order
+set ::scan_order_window $::env(SCAN_ORDER_WINDOW)
 set chain_path $::env(RESULTS_DIR)/scan_chains.txt
 
 # Read the chains of the placement stage
