@@ -61,9 +61,9 @@ cts: place
 	$(ORFS) NUM_CORES=$(PLACE_THREADS) place
 	$(ORFS) NUM_CORES=$(CTS_THREADS) cts
 
-# Global and detailed routing, with hold repair on the routed design
-# The repair runs in a session of its own, so that its detailed route does not
-# start with the first router's memory still held.
+# Global and detailed routing, with a hold check on the routed design
+# The check runs in a session of its own, so that a repair's detailed route
+# does not start with the first router's memory still held.
 route: cts
 	$(ORFS) NUM_CORES=$(GRT_THREADS) $(RESULTS)/5_1_grt.odb
 	$(ORFS) NUM_CORES=$(DRT_THREADS) $(RESULTS)/5_2_route.odb

@@ -97,13 +97,13 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
 # Hold margins, derived in the specification (Hold margins)
-# flow/hold_repair.tcl repairs hold after the tree, after global routing and
-# on the routed design, so the stock repair after global routing fixes setup
-# alone.
+# flow/hold_repair.tcl repairs hold after the tree and after global routing,
+# so the stock repair after global routing fixes setup alone. Scan hops
+# inside one leaf buffer have a margin of their own.
 export HOLD_SLACK_MARGIN       = -1000
-export CTS_HOLD_SLACK_MARGIN   = 5
-export ROUTE_HOLD_SLACK_MARGIN = 5
-export ECO_HOLD_SLACK_MARGIN   = 2
+export HOLD_MARGIN             = 16
+export LEAF_HOLD_MARGIN        = 7
+export ECO_HOLD_MARGIN         = 1
 export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route_hold.tcl
 export SETUP_SLACK_MARGIN     = 0
 

@@ -138,6 +138,6 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 estimate_parasitics -placement
 repair_timing_helper -setup
 source $::env(FLOW_DIR)/hold_repair.tcl
-repair_hold $::env(CTS_HOLD_SLACK_MARGIN)
+repair_hold $::env(HOLD_MARGIN) $::env(LEAF_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose

@@ -17,9 +17,7 @@ file delete $eco_spef
 # Hold the routed cells in place
 set block [ord::get_db_block]
 set locked {}
-set placed [dict create]
 foreach inst [$block getInsts] {
-  dict set placed [$inst getName] 1
   if { [$inst getPlacementStatus] == "PLACED" } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -27,47 +25,36 @@ foreach inst [$block getInsts] {
 }
 
 # Insert hold cells where the routed slack falls short
-# The margin covers only the difference between this extraction and
-# sign-off's, because both read the routed wires.
+# The flow's extraction gives sign-off's slack, so only a missed endpoint
+# gets a cell, with 1 ps to cover the new cell's own wires.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 source $::env(FLOW_DIR)/hold_repair.tcl
+set before [llength [$block getInsts]]
 global_route -start_incremental
-repair_hold $::env(ECO_HOLD_SLACK_MARGIN)
+repair_hold $::env(ECO_HOLD_MARGIN) $::env(ECO_HOLD_MARGIN)
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+set added [expr { [llength [$block getInsts]] - $before }]
+utl::info FLW 1010 "Hold repair after routing: $added cells"
 
-# Take the wires off every net that a new cell joined
-set touched [dict create]
-set added 0
-foreach inst [$block getInsts] {
-  if { [dict exists $placed [$inst getName]] } {
-    continue
-  }
-  incr added
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} } {
-      dict set touched [$net getName] $net
+# Route the whole design again from its guides
+# A detailed route over the kept wires reported 720,145 violations a third of
+# the way through its first pass on r11, so every signal wire is taken off
+# and the guides, with the new nets', are routed from scratch.
+if { $added > 0 } {
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
     }
   }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if { $wire != "NULL" } {
-    odb::dbWire_destroy $wire
+  global_connect
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_eco.rpt
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+    -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
+  if { ![design_is_routed] } {
+    utl::error FLW 1011 "the design has unrouted nets after the hold repair"
   }
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 }
-utl::info FLW 1010 "Hold repair after routing: $added cells, [dict size $touched] nets routed again"
-global_connect
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_eco.rpt
-
-# Route the new and cut nets
-if { $added > 0 } {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
-}
-if { ![design_is_routed] } {
-  utl::error FLW 1011 "the design has unrouted nets after the hold repair"
-}
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
