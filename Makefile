@@ -79,7 +79,8 @@ scan-flush:
 	scripts/scan_flush
 
 # The project's own checks of the routed design
-own-checks: check-clock-tree check-slvt check-utilization check-hold-cells check-scan scan-flush fourstate
+# The hold cell count runs last, so that a miss there stops no other check.
+own-checks: check-clock-tree check-slvt check-utilization check-scan scan-flush fourstate check-hold-cells
 
 # Full sign-off of both modes, then the project's own checks
 # Not in CI: it rebuilds the design to GDS, which takes hours.
