@@ -94,18 +94,23 @@ Scan
 ----
 
 The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``.
-Chains 0 to 6 hold the ``core_clk`` flip-flops (9,404 in r11), cut into
-seven strips of the die from west to east, and chain 7 holds the 400
-flip-flops of the ``cfg_clk`` domain. The lengths are listed below. Hold
-``test_mode`` and ``scan_en`` high to shift at up to 100 MHz on ``core_clk``.
-Every clock gate then passes the clock, and the clock mux passes ``core_clk``
-to the cfg domain. Each chain stays on one clock tree, so no chain has a
-lockup latch.
+Chains 0 to 6 hold the ``core_clk`` flip-flops (9,404), cut into seven strips
+of the die from west to east, and chain 7 holds the 400 flip-flops of the
+``cfg_clk`` domain. The lengths are listed below. Hold ``test_mode`` and
+``scan_en`` high to shift at up to 100 MHz on ``core_clk``. Every clock gate
+then passes the clock, and the clock mux passes ``core_clk`` to the cfg
+domain. Each chain stays on one clock tree, so no chain has a lockup latch.
+
+Inside a chain the flops are in clock tree order, not in location order. The
+flops of one leaf buffer follow each other, and the leaves follow from the
+latest clocked to the earliest, so that a shift hop needs no hold delay. The
+order therefore changes with every build, and ``scan_chains.txt`` of the
+hand-off is the only valid source for the test patterns.
 
 ASAP7's scan flip-flop has only an inverting output, so each flop inverts the
 bit that it passes on. A chain of odd length delivers the inverse of what
-entered it. The stitcher writes the order of every chain to
-``scan_chains.txt`` beside the routed database.
+entered it. The flow writes the order of every chain to ``scan_chains.txt``
+beside the routed database.
 
 ======= ========= ==============
 Chain   Flops     Polarity
@@ -115,7 +120,8 @@ Chain   Flops     Polarity
 7       400       true
 ======= ========= ==============
 
-These are the chains of the signed-off layout r11.
+These are the chains of r20, the layout of release 1.1. The lengths are those
+of every build, and the order of each build is in its ``scan_chains.txt``.
 
 Port budgets
 ------------
@@ -133,8 +139,8 @@ Power
 -----
 
 The block's supply pins are M9 straps across the block. Its own static IR
-drop, with the workload's 57.0 mW and each SRAM taken as 2 mW above its
-Liberty power, is 2.39% of the supply on VDD and 1.70% on VSS in r11, with the
+drop, with the workload's 57.03 mW and each SRAM taken as 2 mW above its
+Liberty power, is 2.39% of the supply on VDD and 1.70% on VSS in r20, with the
 pins held at the supply. The drop in the chip's grid comes on top, so the chip
 grid must keep its own drop to the block's M9 pins within its budget less
 2.4% of the supply. The worst point is the active list SRAM, on the south
@@ -215,15 +221,15 @@ pins.
 
 The clock arrival below is the late arrival of the active edge at every
 register and SRAM clock pin, counted from the ``core_clk`` port, in ps, from
-``spinebill_rast_clock_insertion.txt`` of the hand-off of r11.
+``spinebill_rast_clock_insertion.txt`` of the hand-off of r20.
 
 ========= ======= ===== ======= ======= ===== =====
 Clock     Corner  Sinks Minimum Maximum Mean  Skew
 ========= ======= ===== ======= ======= ===== =====
-core_clk  SS      9,411 248.9   322.3   281.3 73.4
-core_clk  FF      9,411 162.0   207.9   180.9 45.9
-cfg_clk   SS      400   278.3   282.9   280.8 4.6
-cfg_clk   FF      400   159.1   163.4   161.3 4.3
+core_clk  SS      9,411 250.0   323.9   285.8 73.9
+core_clk  FF      9,411 162.6   209.2   183.8 46.6
+cfg_clk   SS      400   280.1   284.9   282.2 4.8
+cfg_clk   FF      400   160.0   164.4   162.1 4.3
 ========= ======= ===== ======= ======= ===== =====
 
 How the chip top uses each view

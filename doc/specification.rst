@@ -145,36 +145,39 @@ clocked from the register tree. The targets are an insertion delay of at most
 Hold margins
 ------------
 
-Hold is repaired three times on the propagated clocks of the built and
-balanced tree: after the tree on placement parasitics, after global routing on
-its parasitics, and on the routed design on its own extraction. Each repair
-works against the 8 ps hold uncertainty of the constraints plus a margin for
-the loss of slack between its parasitics and sign-off's. ``scripts/hold_drift``
-measured that loss per endpoint on run r11, for the endpoints within 60 ps of
-failing at the fast corner, where hold binds:
+Hold is repaired twice on the propagated clocks of the built and balanced
+tree, after the tree on placement parasitics and after global routing on its
+own, each time against the 8 ps hold uncertainty of the constraints plus a
+margin. The margin covers the loss of hold slack between the repair's
+parasitics and sign-off's. ``scripts/hold_drift`` measured that loss per
+endpoint on run r11, for the endpoints within 60 ps of failing at the fast
+corner, where hold binds:
 
-=============================== ========= ===== ==== ==== ==== ======
-Loss of hold slack (ps)         Endpoints Worst 0.1% 1%   5%   Median
-=============================== ========= ===== ==== ==== ==== ======
-Tree stage to global routing    18,801    14.7  12.5 8.3  3.2  -1.0
-Global routing to sign-off      18,538    15.8  10.2 6.9  4.5  1.0
-Tree stage to sign-off          18,801    20.3  15.4 12.8 4.4  0.0
-Routed extraction to sign-off   18,652    0.0   0.0  0.0  0.0  0.0
-=============================== ========= ===== ==== ==== ==== ======
+=============================== ============ ========= ===== ==== ==== ======
+Loss of hold slack (ps)         Endpoints    Count     Worst 0.1% 1%   Median
+=============================== ============ ========= ===== ==== ==== ======
+Global routing to sign-off      all          18,538    15.8  10.2 6.9  1.0
+Global routing to sign-off      leaf hops    3,044     6.9   4.9  2.8  0.7
+Tree stage to sign-off          all          18,801    20.3  15.4 12.8 0.0
+Tree stage to sign-off          leaf hops    3,046     10.8  4.3  1.8  0.1
+Routed extraction to sign-off   all          18,652    0.0   0.0  0.0  0.0
+=============================== ============ ========= ===== ==== ==== ======
 
-A negative loss is a gain. The flow's extraction of the routed design uses the
-kit's rules, as sign-off does, and gave sign-off's slack at every endpoint. The
-repair on the routed design therefore needs only a small margin for the wires
-of the cells it adds, which it times before they are routed, and
-``ECO_HOLD_SLACK_MARGIN`` is 2 ps. Because that repair catches the endpoints
-that lose more, the two earlier repairs need to cover only the loss of most
-endpoints, not the worst one. Their margins, ``CTS_HOLD_SLACK_MARGIN`` and
-``ROUTE_HOLD_SLACK_MARGIN``, are 5 ps, which covers 95% of the endpoints'
-loss to sign-off. Larger margins only add hold cells to endpoints that end
-with slack to spare. A scan hop between neighbours on one leaf buffer has
-about 20 ps of slack with no hold cell at the fast corner, so a margin of
-16 ps, the worst loss of any endpoint, would put a cell on a large share of
-the 8,000 such hops.
+A leaf hop is a scan hop between two flops on one leaf buffer, and a
+negative loss is a gain. The repair after global routing is the last one
+before detailed routing, so its margin covers the largest loss measured, 16 ps
+(``HOLD_MARGIN``), and 7 ps for leaf hops (``LEAF_HOLD_MARGIN``). A leaf hop
+sees no skew, and its launch and capture share every wire of the tree, so it
+loses little. With no hold cell it has about 20 ps of slack at the fast
+corner, so a 16 ps margin would put a cell on a large share of the 8,000 such
+hops. The repair after the tree uses the same margins, so that global routing
+mends only the endpoints that lost slack on the way.
+
+The flow's extraction of the routed design uses the kit's rules, as sign-off
+does, and gave sign-off's slack at every endpoint of r11. The routed design is
+checked on it with a margin of 1 ps (``ECO_HOLD_MARGIN``) for the wires of a
+cell that the check would add. An endpoint below it gets a hold cell, and the
+design is then routed again from its guides.
 
 With both corners loaded, OpenSTA gives ``cfg_clk`` the slow corner's late
 arrival through the divider at the fast corner too, 97 ps too late on r11. The

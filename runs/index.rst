@@ -22,6 +22,16 @@ r08 3fd20ad    GDS, sign-off   32, ABC      +8.9     0        +4.2   0         0
 r09 962557b    detailed route  32, ABC      +1.7     0        +15.0  0         n/a    n/a     214.3 x 133.9
 r10 25d651d    GDS, sign-off   32, ABC      +18.1    0        +2.2   0         0      66,033  214.3 x 133.9
 r11 fdfcab9    GDS, sign-off   32, ABC      +18.0    0        +2.2   0         0      66,033  214.3 x 133.9
+r12 6452206-   clock tree      32, ABC      +6.8     0        +6.9   n/a       n/a    n/a     214.3 x 133.9
+r13 6452206    global route    32, ABC      +7.3     0        +4.4   0         n/a    n/a     214.3 x 133.9
+r14 6452206+   clock tree      32, ABC      n/a      n/a      n/a    n/a       n/a    n/a     214.3 x 133.9
+r15 fa0c079-   global route    32, ABC      +7.3     0        -3.9   0         n/a    n/a     214.3 x 133.9
+r16 fa0c079-   clock tree      32, ABC      +0.9     0        -2.6   n/a       n/a    n/a     214.3 x 133.9
+r17 fa0c079-   clock tree      32, ABC      +12.9    0        -3.3   n/a       n/a    n/a     214.3 x 133.9
+r18 fa0c079    clock tree      32, ABC      +12.9    0        -3.3   n/a       n/a    n/a     214.3 x 133.9
+r19 fa0c079    detailed route  32, ABC      n/a      n/a      n/a    n/a       n/a    n/a     214.3 x 133.9
+r20 58c6776    GDS, sign-off   32, ABC      +8.5     0        +5.8   0         0      62,412  214.3 x 133.9
+r21 37e9333    global route    32, ABC      +24.4    0        +9.9   0         n/a    n/a     214.3 x 133.9
 === ========== =============== ============ ======== ======== ====== ========= ====== ======= ============
 
 From r06 on, the run is stitched for scan, the tree stage repairs hold, and
@@ -32,10 +42,18 @@ figures are sign-off's on the routed database (extracted parasitics, worst of
 all modes and corners; hold at FF), its DRC count is the router's, and its
 cells are standard cells without taps, fillers and ties.
 
+r12 to r19 and r21 start from r11's placement, which the commits after r11
+do not change, and their figures are from the tree stage's database (single
+corner sessions, placement parasitics, hold at FF). r14 was stopped during
+global routing and r19 is a repair of r11's routed database, so neither has
+figures of its own. r20 is one ``make signoff`` of commit 58c6776 from a clean
+clone, and r21 repeats its tree stage and global route from r11's placement.
+The record *Hold repair and scan order* gives each run's hold cells.
+
 Records, by title: *Trial synthesis and the choice of FILL_COLUMNS* (r01 to
 r03), *Placed timing of the trial netlist* (r04), *First clock tree* (r05),
-*Clock tree rework* (r06, r07), *First full pass* (r08) and *Closure runs*
-(r09 to r11).
+*Clock tree rework* (r06, r07), *First full pass* (r08), *Closure runs*
+(r09 to r11) and *Hold repair and scan order* (r12 to r21).
 
 Verification runs on the RTL (bench, mutants, four-state run) are recorded in
 *Bench, mutants and the four-state run*, the scan shift simulation in *Scan

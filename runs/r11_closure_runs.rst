@@ -20,6 +20,17 @@ route repeated r10's figures exactly (131 and 304 hold buffers, +1.96 ps of
 setup slack at global route), and its later commits change only comments and
 documents.
 
+r11 is therefore not what a clean build of the release commit gives. The
+release check of 1.0 (issue 12) ran one ``make signoff`` from a clean checkout
+of commit e4f0470 and ended with ``SIGNOFF PASS spinebill_rast: 29 passed``
+and every own script passing. It repeated r11 through global routing (304 hold
+buffers, +1.96 ps of setup slack) and parted in detailed routing, whose first
+pass left 19,625 violations against r11's 19,645. Sign-off then read setup
++10.8 ps (r11 +18.0) and hold +4.7 ps (r11 +2.2), 57.0 mW, 340,409 um of wire,
+and core_clk from 249.1 to 323.0 ps at SS (skew 73.9 ps) and from 162.2 to
+208.4 ps at FF. A fixed thread count makes synthesis, placement, the tree and
+global routing repeat exactly, and detailed routing at 14 threads does not.
+
 Supply of the SRAMs
 -------------------
 
