@@ -8,7 +8,7 @@ r11's placement, which a clean build of the new commits repeats, because
 synthesis, floorplan and placement did not change, and r19 is a repair of
 r11's routed database. r20 is one ``make signoff`` of commit 58c6776 from a
 clean clone, and every release 1.1 figure is r20's. The commits after it
-change documents, records and ``signoff/pending`` only.
+change documents and records only.
 
 The hold cells of release 1.0
 -----------------------------
@@ -248,8 +248,15 @@ in minutes. r11's stages up to placement are r10's, which shared the machine
 with other runs.
 
 Release 1.1 keeps every target of release 1.0, with setup at SS the thinnest
-at +8.5 ps. It misses three of its own targets, and ``signoff/pending`` lists
-them:
+at +8.5 ps. It misses three of its own targets, which the README lists
+under *Open items*. They are not rows of ``signoff/pending``, because
+sign-off's lock admits there only rows that name one of its checks. The
+release run with them in the file failed its lock check::
+
+    FAIL  lock         2 of 3 items passed, 0 s
+            fail pending: 3 pending rows are not on the locked list: hold_cells, workload_power, cell_reduction
+
+The three misses:
 
 - Hold cells, 3,194 against at most 1,500. The margins that a repair before
   routing needs, without a repair on the routed design, cost about 1,900

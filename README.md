@@ -10,7 +10,7 @@ ASAP7 at 1.0 GHz, with seven SRAM macros. This release has 32 fill columns
 
 ![Routed design by unit](runs/layout.png)
 
-Routed design of run r11, 216.5 x 136.1 um, cells coloured by unit. Grey:
+Routed design of run r20, 216.5 x 136.1 um, cells coloured by unit. Grey:
 SRAM macros. Left to right: die table, transform (yellow) and setup (green),
 edge table (cyan) between the two edge banks, stepper (purple) beside the row
 heads memory and active list, fill array (magenta), dose output (dark red)
@@ -18,49 +18,66 @@ between the two row buffers, AXI4-Lite registers (brown) in the north-west.
 
 ## Status
 
-The block is **signed off**. One `make signoff` built run r11 to GDS and ended
-with `SIGNOFF PASS spinebill_rast: 29 passed` (not applicable: frozen, antenna,
-rebuilt, levels, record), and every own script passed on it: insertion delay
-and skew per clock and corner, SLVT share, utilization, scan chain rules and
-the scan shift simulation (`make own-checks`), and the four-state power-on run
-(`make fourstate`, on the same RTL). `signoff/pending` lists no sign-off item.
-The block is flat, so its timing is already flat and there is no lower level.
+**Release 1.1** is run r20, one `make signoff` from a clean clone of commit
+58c6776. Sign-off ended with `SIGNOFF PASS spinebill_rast: 29 passed`. Of the
+own scripts, insertion delay and skew per clock and corner, SLVT share,
+utilization, scan chain rules, the scan shift simulation and the four-state
+power-on run passed (`make own-checks`), and the hold cell count failed with
+3,194 cells against the target of 1,500. `signoff run
+signoff/spinebill_rast.toml --release` on r20 ended with `@RELEASE_VERDICT@`,
+with the planted fault in the hand-off views included. The commits after
+58c6776 change documents and records only. The block is
+flat, so its timing is already flat and there is no lower level.
 `runs/signoff.csv` holds the figures that sign-off recorded.
 
-**Release 1.0** is r11, with the figures of commit d270369. `signoff run
-signoff/spinebill_rast.toml --release` on its build ended with `SIGNOFF PASS
-spinebill_rast: 30 passed` (not applicable: frozen, antenna, rebuilt,
-levels), with the planted fault in the hand-off views included. Nothing is
-open in `signoff/pending`. What sign-off does not judge is listed below.
+Release 1.1 takes hold cells out of release 1.0 and keeps every target of
+1.0. The scan chains are ordered by the built clock tree, hold is
+repaired on the propagated clocks to margins derived from measured slack
+losses, the fast corner's arrival of the divided clock is corrected in the
+flow's two-corner sessions, and the clock branches are balanced more tightly
+below the median. The RTL and the testbench did not change.
 
-r11 was built from commit 25d651d through placement, and from the clock tree
-on with `flow/clock_balance.tcl` of commit fdfcab9, which names the balancing
-buffers' nets apart from the buffers (see the run record *Closure runs*). The
-later commits change comments, documents and checks only.
+**Release 1.0** is r11, commit d270369, with `SIGNOFF PASS spinebill_rast:
+30 passed` from the release run. r11 reused the synthesis, floorplan and
+placement databases of r10 (commit 25d651d) and was rebuilt from the clock
+tree on with `flow/clock_balance.tcl` of commit fdfcab9. A clean `make
+signoff` of commit e4f0470, the last commit of release 1.0, passed sign-off
+too, and gave other figures from detailed routing on (see below and the run
+record *Closure runs*). Check out d270369 to build release 1.0.
+
+Release 1.1 misses three targets of its own: the hold cell count, the
+workload power (57.03 mW against below 57.0 mW) and the drop in cells and
+cell area, which is 25 cells and 3 um2 short of the hold cells removed. They
+are listed under *Open items* below. They are not rows of `signoff/pending`,
+because sign-off's lock admits there only the locked `spinebill_rast:*` rows,
+which must name one of its checks. With the three rows in the file the
+release run failed its lock check (`3 pending rows are not on the locked
+list`), so the file is empty and the misses stand here.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Dose output | bit-exact against the reference model | every dose beat of 12 bench runs matches, on the RTL and on the synthesized and routed netlists | `signoff run`, r11 |
-| Throughput, scaled to 64 columns | at least 7.6 Gpixel/s | 7.71 (3.856 at 32 columns) | `test=workload`, r11 |
-| Active in-band runs per row, workload | at least 7.0 | 7.03 | `test=workload`, r11 |
-| Stall cycles, workload | reported | 8,338, all waiting for a job slot; none for insertion or row buffers | `test=workload`, r11 |
-| Setup at 1.0 GHz, func | slack not negative, 30 ps uncertainty, 5% OCV | +18.0 ps (SS), +191.8 ps (TT), +240.4 ps (FF) | `signoff run`, r11 |
-| Hold, func | slack not negative, 8 ps uncertainty | +30.3 ps (SS), +19.2 ps (TT), +2.2 ps (FF) | `signoff run`, r11 |
-| Shift at 100 MHz | setup and hold met | setup +5,067 ps (SS), +5,516 ps (FF); hold +30.3 ps (SS), +2.2 ps (FF) | `signoff run`, r11 |
-| Insertion delay | core_clk at most 350 ps, cfg_clk at most 420 ps | core_clk 248.9 to 322.3 ps (SS), 162.0 to 207.9 ps (FF); cfg_clk 278.3 to 282.9 ps (SS), 159.1 to 163.4 ps (FF) | `scripts/check_clock_tree`, r11 |
-| Skew | at most 80 ps | core_clk 73.4 ps (SS), 45.9 ps (FF); cfg_clk 4.6 ps (SS), 4.3 ps (FF) | `scripts/check_clock_tree`, r11 |
-| Port budgets | edge 400 ps, dose 550 ps, csr 900 ps | in the constraints, met with the slacks above; port register skew 17.3 ps at SS (limit 50) | `signoff run`, r11 |
-| SLVT share | at most 35% of cells | 18.1% | `scripts/check_cells`, r11 |
-| Static IR drop | at most 3% per rail, 2 mW per SRAM | 2.39% on VDD, 1.70% on VSS, worst at the active list SRAM, with 57.0 mW from the workload | `signoff run`, r11 |
-| Cells | about 50,000 placed | 66,033 standard cells after routing, without taps, fillers and ties (9,804 scan flops, 5,422 hold buffers) | `scripts/check_cells`, r11 |
-| Outline | 1.6 to 1, 52% starting utilization | die 216.486 x 136.080 um, core 214.326 x 133.920 um at 51.9%; 55.2% after routing | `scripts/check_floorplan`, r11 |
-| Scan | eight chains of at most 1,500 flops, cfg domain on its own chain | six core_clk chains of 1,344 flops, one of 1,340 and one cfg_clk chain of 400; every chain flushed on the routed netlist | `scripts/check_scan`, `scripts/scan_flush`, r11 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, and 19 of 20 in control logic; the four survivors change no output (run record *Bench, mutants and the four-state run*) | `signoff run`, r11 |
-| Coverage | 90% of lines and branches | 99.5% of lines and 99.0% of branches with both benches, 99.0% and 98.7% by the design's own bench | `signoff run`, r11 |
+| Dose output | bit-exact against the reference model | every dose beat of 12 bench runs matches, on the RTL and on the synthesized and routed netlists | `signoff run`, r20 |
+| Throughput, scaled to 64 columns | at least 7.6 Gpixel/s | 7.71 (3.856 at 32 columns) | `test=workload`, r20 |
+| Active in-band runs per row, workload | at least 7.0 | 7.03 | `test=workload`, r20 |
+| Stall cycles, workload | reported | 8,338, all waiting for a job slot; none for insertion or row buffers | `test=workload`, r20 |
+| Setup at 1.0 GHz, func | slack not negative, 30 ps uncertainty, 5% OCV | +8.5 ps (SS), +192.8 ps (TT), +241.6 ps (FF) | `signoff run`, r20 |
+| Hold, func | slack not negative, 8 ps uncertainty | +22.1 ps (SS), +14.8 ps (TT), +5.8 ps (FF) | `signoff run`, r20 |
+| Shift at 100 MHz | setup and hold met | setup +5,513 ps (SS), +5,742 ps (FF); hold +17.0 ps (SS), +3.5 ps (FF) | `signoff run`, r20 |
+| Insertion delay | core_clk at most 350 ps, cfg_clk at most 420 ps | core_clk 250.0 to 323.9 ps (SS), 162.6 to 209.2 ps (FF); cfg_clk 280.1 to 284.9 ps (SS), 160.0 to 164.4 ps (FF) | `scripts/check_clock_tree`, r20 |
+| Skew | at most 80 ps | core_clk 73.9 ps (SS), 46.6 ps (FF); cfg_clk 4.8 ps (SS), 4.3 ps (FF) | `scripts/check_clock_tree`, r20 |
+| Port budgets | edge 400 ps, dose 550 ps, csr 900 ps | in the constraints, met with the slacks above; port register skew 16.9 ps at SS (limit 50) | `signoff run`, r20 |
+| SLVT share | at most 35% of cells | 19.2% | `scripts/check_cells`, r20 |
+| Static IR drop | at most 3% per rail, 2 mW per SRAM | 2.39% on VDD, 1.70% on VSS, worst at the active list SRAM, with 57.03 mW from the workload | `signoff run`, r20 |
+| Cells | about 50,000 placed | 62,412 standard cells after routing, without taps, fillers and ties (9,804 scan flops, 3,194 hold cells) | `scripts/check_cells`, r20 |
+| Hold cells (release 1.1) | at most 1,500, counted by master and by name | 3,194 (6,840 in r11), missed, see *Open items* | `scripts/check_cells`, r20 |
+| Outline | 1.6 to 1, 52% starting utilization | die 216.486 x 136.080 um, core 214.326 x 133.920 um at 51.9%; 53.9% after routing | `scripts/check_floorplan`, r20 |
+| Scan | eight chains of at most 1,500 flops, cfg domain on its own chain | six core_clk chains of 1,344 flops, one of 1,340 and one cfg_clk chain of 400, in clock tree order; every chain flushed on the routed netlist | `scripts/check_scan`, `scripts/scan_flush`, r20 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, and 19 of 20 in control logic; the four survivors change no output (run record *Bench, mutants and the four-state run*) | `signoff run`, r20 |
+| Coverage | 90% of lines and branches | 99.5% of lines and 99.0% of branches with both benches, 99.0% and 98.7% by the design's own bench (r11, same RTL and bench) | `signoff run`, r20 |
 
 The design is off the estimate's cell count with `FILL_COLUMNS` set: the
 exact first crossing of each edge (a 38-bit division) and the fill array's
-counters are larger than the estimate allowed, and hold repair added 5,422
+counters are larger than the estimate allowed, and hold repair added 3,194
 cells. The run record *Trial synthesis and the choice of FILL_COLUMNS* gives the counts per unit. Nothing was
 padded or cut.
 
@@ -68,15 +85,26 @@ SRAM timing rests on typical-only views with a 10% derate, and the kit has no
 layout for the SRAMs (they are empty in the GDS and black boxes to LVS), so
 every SRAM-bound figure, the power and the IR drop are estimates. Sign-off's
 DRC ran on a sample of 62 of the die's 308 windows, and judged no marker in
-the 17 rule classes that stock blocks break too (29,183 markers). ASAP7 has no
+the 17 rule classes that stock blocks break too (29,294 markers in r20). ASAP7 has no
 LVS deck, so LVS traced the metal to the cells' pins and extracted no device.
-The thinnest margins are hold at FF (+2.2 ps, the divider's scan hop into the
-core reset synchronizer's restart register) and setup at SS (+18.0 ps, into
-the active list SRAM's write data).
+The thinnest margins in r20 are hold at FF (+5.8 ps, a scan hop from the
+edge setup into the edge table's held entry) and setup at SS (+8.5 ps, from
+the edge table's transfer flag to the enable of a bank's clock gate).
 
-The IR drop map of VDD in r11 (`runs/ir_vdd.png`, from sign-off's voltage
+The IR drop map of VDD in r20 (`runs/ir_vdd.png`, from sign-off's voltage
 file by `scripts/ir_picture.py`, full scale 21 mV) shows the worst drop at the
 active list SRAM's supply pin.
+
+## Open items
+
+These misses of release 1.1 are the project's own (run record *Hold repair and
+scan order*):
+
+| Item | Figure and cause |
+|---|---|
+| `hold_cells` | 3,194 hold cells in r20 against at most 1,500 (scripts/check_cells). Scan hops take 782, functional inputs 2,099 and SRAM inputs 313. The two repairs before routing need margins that cover the largest loss of hold slack to sign-off measured on r11 (16 ps, and 7 ps for scan hops inside one leaf buffer), because a repair on the routed design could not be routed incrementally (r19). With 5 ps margins the tree stage placed 1,305 (r18). Best figure 3,194 (r20). |
+| `workload_power` | 57.03 mW in r20 (sign-off's power_mw) against below 57.0 mW. The removed hold cells saved 0.088 mW of combinational power, while 21 more balancing buffers added 0.063 mW of clock power and the longer scan hops 0.088 mW of sequential and switching power (run record Hold repair and scan order). |
+| `cell_reduction` | cells fell by 3,621 and cell area by 360.0 um2 from 1.0 to r20, against the 3,646 hold cells and 363.2 um2 removed. The 21 more balancing buffers of the tighter branch window take most of the 25 cells and 3.2 um2. |
 
 ## RTL freeze and outline
 
@@ -106,9 +134,9 @@ four-state power-on check, the flow through global placement with the scan
 chains stitched (which fails on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro or an unconnected supply), `signoff run
 --early` on the placed database, and the floorplan and scan chain checks.
-`.ci/run` installs what it needs and runs it. It passed in 1,531 s from a
-clean clone of commit d270369 with an empty HOME, while a sign-off run shared
-the machine.
+`.ci/run` installs what it needs and runs it. It passed in 885 s from a clean
+clone of commit 58c6776 with an empty HOME, while r20's placement and clock
+tree shared the machine.
 
 | Command | What it does |
 |---|---|
@@ -116,13 +144,20 @@ the machine.
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | outline, utilization, keep-outs, pin sides, macro orientation, routing layers and scan chains of the placed design |
 | `make fourstate` | four-state power-on run in Icarus; no control output unknown after reset |
-| `make cts`, `make route`, `make finish` | clock tree with balancing and hold repair, global and detailed routing, fill, GDS and final netlist |
-| `make signoff` | rebuilds to GDS, runs `signoff run` in full with `--record`, then `make own-checks`; it takes about two and a half hours and is not in CI |
-| `make own-checks` | insertion delay and skew per clock and corner, SLVT share, utilization, scan chain rules, and the scan shift simulation of the routed netlist |
+| `make cts`, `make route`, `make finish` | clock tree with balancing, scan order by the tree and hold repair, global routing with hold repair, detailed routing with a hold check on the routed design, fill, GDS and final netlist |
+| `make signoff` | rebuilds to GDS, runs `signoff run` in full with `--record`, then `make own-checks`; it took 118 minutes for r20 and is not in CI |
+| `make own-checks` | insertion delay and skew per clock and corner, SLVT share, utilization, scan chain rules, the scan shift simulation of the routed netlist, the four-state run, and last the hold cell count |
 | `make handoff RUN=rNN` | the views for the chip top under `build/handoff/`, read back together at the end |
 
-Each stage runs at a fixed thread count, set at the top of the `Makefile`, so
-that a rebuild repeats exactly. `scripts/ir_estimate` compares power grids on
+Each stage runs at a fixed thread count, set at the top of the `Makefile`. A
+clean rebuild of release 1.0 (commit e4f0470) repeated r11 exactly through
+global routing, and not in detailed routing: the router's first pass left
+19,625 violations where r11's left 19,645, and sign-off then read setup
++10.8 ps and hold +4.7 ps where r11 read +18.0 and +2.2. Detailed routing at
+14 threads does not repeat, so every figure of a release must come from one
+build. `scripts/hold_census` counts a run's hold cells by
+stage and endpoint, and `scripts/hold_drift` measures the loss of hold slack
+per endpoint between the stages. `scripts/ir_estimate` compares power grids on
 a placed database, `scripts/worst_paths` lists the worst paths of each mode
 and corner from sign-off's parasitics, and `scripts/ir_picture.py` draws a
 rail's drop map. Unit benches of the front and the back end are in
@@ -138,19 +173,20 @@ insertion delay per clock and corner, and a manifest. It ends by reading the
 views back together in OpenROAD (`scripts/check_handoff`). *Spinebill-RAST
 integration notes* says how the chip top uses each view.
 
-The views of r11 were written by `make handoff RUN=r11` and read back with
+The views of r20 were written by `make handoff RUN=r20` and read back with
 `check_handoff: PASS` (SS and FF in functional mode, SS in shift mode, and the
-TT parasitics):
+TT parasitics). The manifest names the checkout that wrote them (c906dc5 with
+documents changed), and the database is r20's:
 
 | View | File | Size |
 |---|---|---|
-| GDS | `spinebill_rast.gds` | 98.4 MB |
+| GDS | `spinebill_rast.gds` | 98.3 MB |
 | LEF abstract | `spinebill_rast.lef` | 64 kB |
 | Liberty, SS and FF | `spinebill_rast_SS.lib`, `spinebill_rast_FF.lib` | 318 kB, 317 kB |
-| Netlist, scan-inserted and routed | `spinebill_rast.v` | 14.1 MB |
+| Netlist, scan-inserted and routed | `spinebill_rast.v` | 13.9 MB |
 | Scan chain order | `scan_chains.txt` | 518 kB |
-| SPEF, SS, TT and FF | `spinebill_rast_SS.spef` and the others | 103.8 MB each |
-| SDC, func and shift | `spinebill_rast_func.sdc`, `spinebill_rast_shift.sdc` | 159 kB, 165 kB |
+| SPEF, SS, TT and FF | `spinebill_rast_SS.spef` and the others | 104.7 MB each |
+| SDC, func and shift | `spinebill_rast_func.sdc`, `spinebill_rast_shift.sdc` | 172 kB, 163 kB |
 | Clock insertion delay | `spinebill_rast_clock_insertion.txt` | 660 B |
 
 The abstract blocks M1 to M8, one layer more than the signal layers, because
