@@ -182,7 +182,10 @@ no endpoint below 1 ps::
     [INFO FLW-1010] Hold repair after routing: 0 cells
 
 Sign-off ended with ``SIGNOFF PASS spinebill_rast: 29 passed`` (not
-applicable: frozen, antenna, rebuilt, levels, record). The own scripts passed
+applicable: frozen, antenna, rebuilt, levels, record). After ``make handoff
+RUN=r20`` (``check_handoff: PASS``), the release run on r20 ended with
+``SIGNOFF PASS spinebill_rast: 30 passed`` (not applicable: frozen, antenna,
+rebuilt, levels), with the planted fault in the hand-off views. The own scripts passed
 but the hold cell count::
 
     FAIL  hold cells 3194 of 62412 cells, limit 1500

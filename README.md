@@ -24,26 +24,19 @@ own scripts, insertion delay and skew per clock and corner, SLVT share,
 utilization, scan chain rules, the scan shift simulation and the four-state
 power-on run passed (`make own-checks`), and the hold cell count failed with
 3,194 cells against the target of 1,500. `signoff run
-signoff/spinebill_rast.toml --release` on r20 ended with `@RELEASE_VERDICT@`,
-with the planted fault in the hand-off views included. The commits after
-58c6776 change documents and records only. The block is
-flat, so its timing is already flat and there is no lower level.
+signoff/spinebill_rast.toml --release` on r20, after `make handoff RUN=r20`,
+ended with `SIGNOFF PASS spinebill_rast: 30 passed` (not applicable: frozen,
+antenna, rebuilt, levels), with the planted fault in the hand-off views
+included. The commits after 58c6776 change documents and records only. The
+block is flat, so its timing is already flat and there is no lower level.
 `runs/signoff.csv` holds the figures that sign-off recorded.
 
 Release 1.1 takes hold cells out of release 1.0 and keeps every target of
-1.0. The scan chains are ordered by the built clock tree, hold is
-repaired on the propagated clocks to margins derived from measured slack
+1.0. The scan chains are ordered by the built clock tree, hold is repaired
+on the propagated clocks to margins derived from measured slack
 losses, the fast corner's arrival of the divided clock is corrected in the
 flow's two-corner sessions, and the clock branches are balanced more tightly
 below the median. The RTL and the testbench did not change.
-
-**Release 1.0** is r11, commit d270369, with `SIGNOFF PASS spinebill_rast:
-30 passed` from the release run. r11 reused the synthesis, floorplan and
-placement databases of r10 (commit 25d651d) and was rebuilt from the clock
-tree on with `flow/clock_balance.tcl` of commit fdfcab9. A clean `make
-signoff` of commit e4f0470, the last commit of release 1.0, passed sign-off
-too, and gave other figures from detailed routing on (see below and the run
-record *Closure runs*). Check out d270369 to build release 1.0.
 
 Release 1.1 misses three targets of its own: the hold cell count, the
 workload power (57.03 mW against below 57.0 mW) and the drop in cells and
@@ -53,6 +46,14 @@ because sign-off's lock admits there only the locked `spinebill_rast:*` rows,
 which must name one of its checks. With the three rows in the file the
 release run failed its lock check (`3 pending rows are not on the locked
 list`), so the file is empty and the misses stand here.
+
+**Release 1.0** is r11, commit d270369, with `SIGNOFF PASS spinebill_rast:
+30 passed` from the release run. r11 reused the synthesis, floorplan and
+placement databases of r10 (commit 25d651d) and was rebuilt from the clock
+tree on with `flow/clock_balance.tcl` of commit fdfcab9. A clean `make
+signoff` of commit e4f0470, the last commit of release 1.0, passed sign-off
+too, and gave other figures from detailed routing on (see below and the run
+record *Closure runs*). Check out d270369 to build release 1.0.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -136,7 +137,8 @@ matches nothing, an illegal macro or an unconnected supply), `signoff run
 --early` on the placed database, and the floorplan and scan chain checks.
 `.ci/run` installs what it needs and runs it. It passed in 885 s from a clean
 clone of commit 58c6776 with an empty HOME, while r20's placement and clock
-tree shared the machine.
+tree shared the machine, and in 1,518 s from a clean clone of commit 0af23ba
+while the release run of r20 shared it.
 
 | Command | What it does |
 |---|---|
