@@ -103,9 +103,11 @@ domain. Each chain stays on one clock tree, so no chain has a lockup latch.
 
 Inside a chain the flops are in clock tree order, not in location order. The
 flops of one leaf buffer follow each other, and the leaves follow from the
-latest clocked to the earliest, so that a shift hop needs no hold delay. The
-order therefore changes with every build, and ``scan_chains.txt`` of the
-hand-off is the only valid source for the test patterns.
+latest clocked to the earliest, so that most shift hops need no hold delay.
+In r20 no hop inside a leaf has a hold cell, the 1,475 hops between leaves
+carry 776, and the hops from the scan ports 6. The order therefore changes
+with every build, and ``scan_chains.txt`` of the hand-off is the only valid
+source for the test patterns.
 
 ASAP7's scan flip-flop has only an inverting output, so each flop inverts the
 bit that it passes on. A chain of odd length delivers the inverse of what

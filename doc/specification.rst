@@ -240,7 +240,9 @@ The block has full scan, with eight chains of at most 1,500 flip-flops. The
 chains are cut from the placement in x strips, and the cfg domain has a chain
 of its own. Once the clock tree is built, each chain is ordered again by the
 tree, so that a hop stays on one leaf buffer or runs from a later clocked leaf
-to an earlier one and needs no hold delay. No chain ends on the first stage of
+to an earlier one, within a window of 2 ps (``SCAN_ORDER_WINDOW``). A hop
+inside a leaf then needs no hold delay, and a hop between leaves needs less.
+No chain ends on the first stage of
 a synchronizer. ASAP7's scan flip-flop has only an inverted output, so chains
 invert. The scan ports are declared in the RTL, with ``scan_out`` tied low,
 and the flow stitches the chains.

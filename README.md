@@ -45,7 +45,9 @@ are listed under *Open items* below. They are not rows of `signoff/pending`,
 because sign-off's lock admits there only the locked `spinebill_rast:*` rows,
 which must name one of its checks. With the three rows in the file the
 release run failed its lock check (`3 pending rows are not on the locked
-list`), so the file is empty and the misses stand here.
+list`). A `tool:` row for the lock itself is refused (`the lock can't be left
+open`), and so is a second list in `tb/pending` (`keep one`), so
+`signoff/pending` is empty and the misses stand here.
 
 **Release 1.0** is r11, commit d270369, with `SIGNOFF PASS spinebill_rast:
 30 passed` from the release run. r11 reused the synthesis, floorplan and
