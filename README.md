@@ -139,8 +139,9 @@ matches nothing, an illegal macro or an unconnected supply), `signoff run
 --early` on the placed database, and the floorplan and scan chain checks.
 `.ci/run` installs what it needs and runs it. It passed in 885 s from a clean
 clone of commit 58c6776 with an empty HOME, while r20's placement and clock
-tree shared the machine, and in 1,518 s from a clean clone of commit 0af23ba
-while the release run of r20 shared it.
+tree shared the machine, in 1,518 s from a clean clone of commit 0af23ba
+while the release run of r20 shared it, and in 974 s from a clean clone of
+commit 31eeafa with the machine to itself.
 
 | Command | What it does |
 |---|---|
