@@ -18,6 +18,9 @@ proc pass { message } {
   puts "PASS  $message"
 }
 
+# Load the hold cell rule
+source [file join [file dirname [info script]] hold_cells.tcl]
+
 # Read the database
 puts "check_cells: reading [file tail $odb_file]"
 read_db $odb_file
@@ -48,9 +51,8 @@ foreach inst [$block getInsts] {
     CORE_ANTENNACELL { dict incr physical "antenna cells" }
     default {
       incr cells
-      set by_master [string match HB* [$master getName]]
-      set by_name [string match hold* [file tail [$inst getName]]]
-      if { $by_master || $by_name } {
+      if { [is_hold_cell $inst] } {
+        set by_name [string match hold* [file tail [$inst getName]]]
         dict incr hold_cells "[$master getName] [expr { $by_name ? {named hold} : {named otherwise} }]"
       }
       set flavor other
@@ -110,8 +112,6 @@ if { "utilization" in $items } {
 }
 
 # Hold cells
-# A cell counts by its master (every HB delay cell) or by its name (every
-# cell that hold repair named), so that neither escapes the count.
 if { "hold" in $items } {
   set total 0
   dict for {kind count} $hold_cells {

@@ -1,9 +1,8 @@
 # Hold cell census of one stage database
 #
 # Prints one line per hold cell, so that scripts/hold_census can join the
-# stages and count by class. A hold cell is any cell of an HB master or any
-# cell whose name, after its hierarchy, starts with "hold", as in
-# scripts/check_cells.
+# stages and count by class. Hold cells are found by the rule in
+# scripts/hold_cells.tcl, which scripts/check_cells counts by too.
 #
 #   cell NAME MASTER ENDPOINT_CLASSES LAUNCH CAPTURE_LIST
 #   hop LAUNCH CAPTURE LAUNCH_LEAF CAPTURE_LEAF LAUNCH_BRANCH CAPTURE_BRANCH HOLD_CELLS
@@ -15,10 +14,8 @@
 read_db $::env(CENSUS_ODB)
 set block [ord::get_db_block]
 
-proc is_hold_cell { inst } {
-  set master [[$inst getMaster] getName]
-  return [expr { [string match HB* $master] || [string match hold* [file tail [$inst getName]]] }]
-}
+# Load the hold cell rule
+source [file join [file dirname [info script]] hold_cells.tcl]
 
 # A cell that passes its input through: any buffer, delay or hold cell
 proc is_pass_cell { inst } {

@@ -12,17 +12,8 @@ set parasitics $::env(DRIFT_PARASITICS)
 set bound $::env(DRIFT_BOUND)
 
 # Read the database and the corner's libraries
-read_db $odb_file
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set process [dict get {slow SS fast FF typical TT} $corner]
-foreach flavor {LVT SLVT} {
-  foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_${flavor}_${process}_nldm_2*.lib*]] {
-    read_liberty $lib
-  }
-}
-foreach lib [lsort [glob $lib_dir/fakeram*.lib $lib_dir/fakeregfile*.lib]] {
-  read_liberty $lib
-}
+source [file join [file dirname [info script]] read_corner.tcl]
+read_corner $odb_file $corner
 
 set ::env(FLOW_SCAN_EN_FREE) 1
 set ::clock_tree_built 1
