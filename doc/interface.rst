@@ -6,7 +6,9 @@ Spinebill-RAST rasterizes the edges of one die's pattern into one band of
 that die's affine correction. This page specifies everything that can be seen
 at the ports and registers, so that you can build a model or a testbench from
 it alone. ``FILL_COLUMNS`` is written W below. W is 32 in this
-release, and 64 is also supported.
+release, and 64 is also supported. This page describes release 1.2. Where
+release 1.1 differs, the difference is stated next to the rule (die entry bit
+113, ``SKIPPED_JOBS`` and the ``ID`` revision).
 
 Ports
 -----
@@ -98,6 +100,23 @@ The block takes the job's die entry and ``BAND_X`` once, at one moment after
 the job's first beat has transferred and before its fourth beat transfers
 (before its first dose beat, for a job of fewer than four beats). The whole
 job uses those values, whatever is written later.
+
+Skipped jobs
+~~~~~~~~~~~~
+
+A job whose die entry has ``skip`` set (bit 113) is skipped. The entry is
+taken at the job's moment above, like the rest of the entry. A skipped job
+drops every one of its edges at edge setup, where an edge wholly right of the
+band is dropped, so it gives no entry, its initial winding is 0 and every dose
+of its 64 rows is 0. Its beats are accepted as for any job, and its rows are
+sent in job order. It counts in ``JOBS_DONE``, ``STATUS.busy`` and the stall
+counters like any other job, sets no ``ERROR`` bit and adds nothing to
+``DROP_TABLE`` or ``DROP_ACTIVE``. ``SKIPPED_JOBS`` counts it at its moment.
+A job whose entry has ``skip`` clear behaves exactly as in release 1.1.
+
+The die table is loaded from panel metrology, so a die that is missing or out
+of tolerance is marked there, and the edge stream, which is the same for every
+die, does not change. In release 1.1 bit 113 is stored and has no effect.
 
 Dose beat
 ~~~~~~~~~
@@ -263,7 +282,7 @@ except some accesses to core state around a core reset (see *Core reset*).
 ======= =================== ====== ==================================================
 Address Name                Access Contents
 ======= =================== ====== ==================================================
-0x0000  ``ID``              RO     ``{16'h5342, 8'h01, W[7:0]}``
+0x0000  ``ID``              RO     ``{16'h5342, 8'h02, W[7:0]}``, revision 8'h01 in release 1.1
 0x0004  ``BAND_X``          RW     bits 21:0, signed band left edge in pixels, reset 0
 0x0008  ``STATUS``          RO     bit 0 busy (a job started and not fully sent)
 0x000C  ``ERROR``           RW1C   bit 0 half_overflow, 1 row_overflow, 2 active_overflow, 3 discard
@@ -274,6 +293,7 @@ Address Name                Access Contents
 0x0020  ``STALL_SLOT``      RC     cycles a job's first beat waited for a free job slot, 32 bits
 0x0024  ``STALL_BUFFER``    RC     cycles a job ready to rasterize waited for a row buffer, 32 bits
 0x0028  ``JOBS_DONE``       RC     jobs whose last dose beat was sent, 32 bits
+0x002C  ``SKIPPED_JOBS``    RC     jobs that took a die entry with ``skip`` set, 32 bits (unmapped in release 1.1)
 0x1000  ``DIE[d].WORD[w]``  RW     die entry d (0 to 255), word w (0 to 3), at 0x1000 + 16d + 4w
 ======= =================== ====== ==================================================
 
@@ -295,7 +315,8 @@ Entry bits   Field  Meaning
 87:64        tx     signed, 1/16 pixel
 111:88       ty     signed, 1/16 pixel
 112          rule   0 nonzero, 1 even-odd
-127:113             stored, no effect
+113          skip   1 drops every edge of the die's jobs (see *Skipped jobs*)
+127:114             stored, no effect
 ============ ====== ========================================
 
 Word ``w`` holds entry bits ``32w+31:32w``. A write to word 0, 1 or 2 of any
