@@ -33,7 +33,7 @@ PLACED_ODB = $(RESULTS)/3_3_place_gp.odb
 FINAL_ODB  = $(RESULTS)/6_final.odb
 SIGNOFF_OUT = build/signoff/spinebill_rast
 
-.PHONY: all synth floorplan place early check-floorplan fourstate ci clean \
+.PHONY: all synth floorplan place early check-floorplan fourstate ci clean eco-src eco-synth eco eco-own-checks eco-handoff eco-ci \
 	cts route finish signoff own-checks handoff scan-flush
 
 -include scripts/checks.mk
@@ -76,17 +76,24 @@ finish: route
 
 # Scan shift simulation of the routed netlist
 scan-flush:
-	scripts/scan_flush
+	scripts/scan_flush $(SCAN_FLUSH_ARGS)
 
 # The project's own checks of the routed design
 # The hold cell count runs last, so that a miss there stops no other check.
 own-checks: check-clock-tree check-slvt check-utilization check-scan scan-flush fourstate check-hold-cells
 
-# Full sign-off of both modes, then the project's own checks
-# Not in CI: it rebuilds the design to GDS, which takes hours.
+# Full sign-off of both levels, then the project's own checks on both
+# Not in CI: it rebuilds the design to GDS, which takes hours. The ECO starts
+# only from a base that has passed. The own checks keep going past a miss,
+# so that every one of them runs, and the hold cell counts come last.
+ECO_SIGNOFF     = signoff/spinebill_rast_eco1.toml
+ECO_SIGNOFF_OUT = build/signoff/spinebill_rast_eco1
+
 signoff: finish
 	signoff run $(SIGNOFF) --out $(SIGNOFF_OUT) --record
-	$(MAKE) own-checks
+	$(MAKE) eco
+	signoff run $(ECO_SIGNOFF) --out $(ECO_SIGNOFF_OUT) --record
+	$(MAKE) -k own-checks eco-own-checks
 
 # Views for the chip top, from the routed database and sign-off's parasitics
 # RUN names the run in the manifest (make handoff RUN=r09). The database and
@@ -141,8 +148,11 @@ check-floorplan:
 	scripts/check_scan $(PLACED_ODB)
 
 # Four-state power-on run in Icarus
+FOURSTATE_OUT ?= build/fourstate
+FOURSTATE_RTL ?= rtl
+
 fourstate:
-	scripts/fourstate_check build/fourstate
+	scripts/fourstate_check $(FOURSTATE_OUT) $(FOURSTATE_RTL)
 
 ci:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants
@@ -150,6 +160,75 @@ ci:
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) eco-ci
 
 clean:
 	rm -rf $(WORK)
+
+# Release 1.2: patched copies of the RTL and benches
+ECO_DIR = build/eco1
+ECO_SRC = $(ECO_DIR)/src
+
+eco-src:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	patch -s -d $(ECO_SRC) -p1 < eco/rtl.patch
+	patch -s -d $(ECO_SRC) -p1 < eco/tb.patch
+
+# Synthesis of the patched RTL, which is also the ECO level's files.synth
+ECO_SYNTH_WORK = $(ECO_DIR)/synth
+ECO_SYNTH      = $(ECO_SYNTH_WORK)/results/asap7/spinebill_rast/base/1_2_yosys.v
+
+eco-synth: eco-src
+	$(MAKE) synth WORK=$(ECO_SYNTH_WORK) RTL="$$(ls $(ECO_SRC)/rtl/*.sv | tr '\n' ' ')"
+
+# The ECO stage, from the signed-off base to GDS
+# It starts only from a base that this build has just signed off.
+ECO_RESULTS = $(WORK)/results/asap7/spinebill_rast/eco1
+ECO_LOGS    = $(WORK)/logs/asap7/spinebill_rast/eco1
+ECO_THREADS = 14
+ECO_ORFS    = $(ORFS) FLOW_VARIANT=eco1
+ECO_RUN    ?= local
+
+eco: eco-synth
+	python3 -c "import json, sys; verdict = json.load(open('$(SIGNOFF_OUT)/report.json'))['verdict']; \
+	  print('eco: base sign-off', verdict); sys.exit(verdict != 'PASS')"
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(WORK)/reports/asap7/spinebill_rast/eco1
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	date +%s > $(ECO_DIR)/stage_start.txt
+	cp $(FINAL_ODB) $(ECO_RESULTS)/5_0_base.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_0_base.sdc
+	ECO_BASE_ODB=$(FINAL_ODB) ECO_BASE_CELLS=$(ECO_DIR)/base_cells.txt \
+	  openroad -no_init -no_splash -exit eco/base_cells.tcl > $(ECO_LOGS)/base_cells.log
+	python3 eco/eco_diff.py $(RESULTS)/1_2_yosys.v $(ECO_SYNTH) $(ECO_DIR)/base_cells.txt \
+	  $(FLOW_HOME)/platforms/asap7/lef $(ECO_DIR)/patch.txt | tee $(ECO_LOGS)/eco_diff.log
+	ECO_PATCH=$(abspath $(ECO_DIR)/patch.txt) ECO_RECORD=$(abspath $(ECO_DIR)/record.txt) \
+	  ECO_CHAINS_IN=$(abspath $(RESULTS)/scan_chains.txt) ECO_SCRIPTS=$(abspath eco) \
+	  $(ECO_ORFS) NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=eco/eco.tcl RUN_LOG_NAME_STEM=5_eco
+	cp $(ECO_RESULTS)/5_0_base.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ECO_ORFS) NUM_CORES=$(FINISH_THREADS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ECO_ORFS) NUM_CORES=$(FINISH_THREADS) do-gds
+	echo "eco: stage $$(( $$(date +%s) - $$(cat $(ECO_DIR)/stage_start.txt) )) s from the base to GDS" \
+	  | tee $(ECO_DIR)/stage_time.txt
+	python3 eco/frozen_except.py $(ECO_DIR)/record.txt "$(ECO_RUN)" eco/frozen_except.toml
+
+# The project's own checks on the ECO database
+ECO_OWN = ODB=$(ECO_RESULTS)/6_final.odb SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics CHECKS=build/checks/eco1 \
+	SCAN_FLUSH_ARGS="--netlist $(ECO_RESULTS)/6_final.v --chains $(ECO_RESULTS)/scan_chains.txt \
+	--work build/scan_flush_eco1" FOURSTATE_OUT=build/fourstate_eco1 FOURSTATE_RTL=$(ECO_SRC)/rtl
+
+eco-own-checks:
+	$(MAKE) -k own-checks $(ECO_OWN)
+
+# Hand-off views of the ECO database (release 1.2)
+eco-handoff:
+	$(MAKE) handoff HANDOFF_ODB=$(ECO_RESULTS)/6_final.odb HANDOFF_GDS=$(ECO_RESULTS)/6_final.gds \
+	  HANDOFF_NETLIST=$(ECO_RESULTS)/6_final.v HANDOFF_CHAINS=$(ECO_RESULTS)/scan_chains.txt \
+	  HANDOFF_SPEF=$(ECO_SIGNOFF_OUT)/parasitics
+
+# CI of the ECO level: lock, design and bench with the patches applied, and
+# the constraints on the patched synthesis
+eco-ci: eco-synth
+	signoff run $(ECO_SIGNOFF) --only lock,design,bench --out build/signoff/ci_eco1
+	signoff run $(ECO_SIGNOFF) --early $(ECO_SYNTH)

@@ -54,6 +54,25 @@ Insertion and rasterization overlap. Job ``n + 1`` is inserted into its half
 of the edge table while job ``n`` is rasterized, and job ``n - 1`` drains from
 its row buffer.
 
+Die skip (release 1.2)
+----------------------
+
+A die that panel metrology marks as missing or out of tolerance is skipped by
+its entry in the die table (bit 113), and the edge stream stays the same for
+every die. The die table control reads the bit with the rest of the entry and
+counts the job in ``SKIPPED_JOBS`` one cycle after the read, which is before
+the job's fourth beat. The transform latches the bit with the entry's rule,
+and it travels with the job to edge setup, whose first stage then orders no
+edge of the job. Every edge of a skipped job therefore reaches the band split
+with no crossing, as an edge wholly right of the band does, so the job gives
+no entry and no initial winding and sends 64 rows of dose 0 in its turn.
+
+The counter sits with the other event counters on the ungated ``core_clk``,
+and its clear is an eighth bit of the register block's clear pulse. Release
+1.2 is built as an ECO on the routed database of release 1.1 (see
+*Spinebill-RAST integration* and the run record *Release 1.2 ECO*), so its 36
+new flip-flops join existing clock leaves and scan chains.
+
 Main sizes
 ----------
 
