@@ -229,3 +229,74 @@ specification.
        the specification states. Accesses that arrive later in the reset
        wait until it ends.
      - ``test=collisions``
+
+Release 1.2 review
+------------------
+
+The plan for release 1.2 (die skip, built as an ECO on the routed database of
+release 1.1) was reviewed once before the patches were written. The bench
+cases are in ``eco/tb.patch`` and run from ``eco/design.json`` and the second
+bench of ``signoff/spinebill_rast_eco1.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The planned route over kept wires failed in r19 (720,145 violations a
+       third into the first pass, then an assertion with ``-no_pin_access``),
+       and the only route that worked took every signal wire off, so the ECO
+       would reroute nearly every net and take over an hour.
+     - high
+     - The route was tried first with a small change on a routed base. A
+       detailed route over the kept wires skips them (the router's
+       incremental mode) but still sweeps the whole die in its first pass,
+       so the ECO routes the changed nets in a scratch session with every
+       other net held as special wiring and splices their wiring back.
+     - The route trials and the ECO stage's router lines, frozen figures and
+       stage time in the run record *Release 1.2 ECO*
+   * - E2
+     - A clean build rebuilds a release 1.1 layout that differs from r20, so
+       the ECO could start from a base with less margin, and r20's views
+       would not describe it.
+     - medium
+     - The ECO starts from the base that the same ``make signoff`` rebuilt,
+       and only once that base has passed sign-off (``make eco`` reads its
+       verdict). Release 1.2 hands off a new set of views.
+     - The base's sign-off verdict and figures beside r20's in the run record
+       *Release 1.2 ECO*, and ``make eco-handoff``
+   * - E3
+     - A skipped job still takes a job slot and a row buffer, so "changes no
+       other counter" would have made the model and RTL disagree.
+     - medium
+     - A skipped job counts in ``JOBS_DONE``, ``STATUS.busy`` and the stall
+       counters like any other, and ``SKIPPED_JOBS`` counts at the job's
+       moment (*Skipped jobs* in the interface).
+     - ``test=skip`` (interleaved skipped and kept jobs on eight dies, both
+       fill rules, every counter against the model) and ``test=skip_clear``
+       (a clear racing the counting event at 24 offsets), in both benches
+   * - E4
+     - The new counter on a gated leaf would lose a clear or core reset with
+       no job following, and the new cfg_clk flop could land on a core chain.
+     - medium
+     - New flops join the nearest leaf whose synthesized clock matches
+       theirs, so the counter joins ungated ``core_clk`` leaves, and each is
+       chained beside a neighbour on its leaf, so the cfg flop joins the cfg
+       chain. Insertion and skew are reported on the placed ECO before
+       routing.
+     - ``scripts/check_clock_tree``, ``scripts/check_scan`` and
+       ``scripts/scan_flush`` on the ECO database, ``test=skip_clear`` and
+       ``test=skip_reset`` (clear and core reset with no job following)
+   * - E5
+     - The frozen check counts every removed start cell and added flop, so an
+       except list of the new cells alone fails on every swept gate.
+     - medium
+     - ``eco/frozen_except.py`` writes the one except list from the ECO
+       stage's record of added, removed, resized and moved cells.
+     - The ``frozen`` check of ``spinebill_rast_eco1`` and its figures in the
+       run record *Release 1.2 ECO*

@@ -671,7 +671,7 @@ proc splice_wires { path } {
   set tech [[ord::get_db] getTech]
   set input [open $path]
   set encoder ""
-  set count 0
+  set names {}
   while { [gets $input line] >= 0 } {
     set fields [split $line "\t"]
     lassign $fields kind first second third fourth fifth
@@ -687,7 +687,7 @@ proc splice_wires { path } {
         set encoder [odb::dbWireEncoder]
         $encoder begin [odb::dbWire_create $net]
         array unset ids
-        incr count
+        lappend names $first
       }
       path { $encoder newPath [$tech findLayer $first] $second }
       junction { $encoder newPath $ids($first) $second }
@@ -707,7 +707,7 @@ proc splice_wires { path } {
     $encoder end
   }
   close $input
-  return $count
+  return $names
 }
 
 # Route the changed nets in a scratch session and splice them back
@@ -726,16 +726,23 @@ proc route_eco {} {
     }
     lappend names $name
   }
-  note "nets routed again [llength $names]"
-  foreach name $names {
-    puts $::record "rerouted $name"
-  }
+  note "changed nets [llength $names]"
   global_connect
   set scratch $::env(RESULTS_DIR)/eco_route
   file mkdir $scratch
   set output [open $scratch/nets.txt w]
   puts $output [join $names "\n"]
   close $output
+  set output [open $scratch/cells.txt w]
+  foreach inst [$block getInsts] {
+    if { ![info exists ::base_name([$inst getName])] } {
+      puts $output [$inst getName]
+    }
+  }
+  close $output
+  set ::env(ROUTE_CELLS) $scratch/cells.txt
+  set ::env(ROUTE_MARGIN) 0.5
+  set ::env(ROUTE_NEAR_LAYERS) "M1 M2 M3"
   write_def $scratch/in.def
   write_guides $scratch/in.guide
   set ::env(ROUTE_DEF) $scratch/in.def
@@ -752,7 +759,11 @@ proc route_eco {} {
   if { $status } {
     utl::error FLW 1112 "ECO: the scratch route failed: $message"
   }
-  note "nets spliced [splice_wires $scratch/wires.txt]"
+  set spliced [splice_wires $scratch/wires.txt]
+  note "nets routed again [llength $spliced]"
+  foreach name $spliced {
+    puts $::record "rerouted $name"
+  }
 }
 route_eco
 stage_time routed
