@@ -674,7 +674,7 @@ proc splice_wires { path } {
   set names {}
   while { [gets $input line] >= 0 } {
     set fields [split $line "\t"]
-    lassign $fields kind first second third fourth fifth
+    lassign $fields kind first second third fourth
     switch $kind {
       net {
         if { $encoder != "" } {
@@ -686,20 +686,21 @@ proc splice_wires { path } {
         }
         set encoder [odb::dbWireEncoder]
         $encoder begin [odb::dbWire_create $net]
-        array unset ids
         lappend names $first
       }
       path { $encoder newPath [$tech findLayer $first] $second }
-      junction { $encoder newPath $ids($first) $second }
-      short { $encoder newPathShort $ids($third) [$tech findLayer $first] $second }
-      virtual { $encoder newPathVirtualWire $ids($third) [$tech findLayer $first] $second }
-      point { set ids($third) [$encoder addPoint $first $second] }
-      point_ext { set ids($fourth) [$encoder addPoint $first $second $third] }
-      via { set ids($second) [$encoder addVia [$block findVia $first]] }
-      tech_via { set ids($second) [$encoder addTechVia [$tech findVia $first]] }
+      point { $encoder addPoint $first $second }
+      point_ext { $encoder addPoint $first $second $third }
+      via {
+        if { [$tech findVia $first] != "NULL" } {
+          $encoder addTechVia [$tech findVia $first]
+        } elseif { [$block findVia $first] != "NULL" } {
+          $encoder addVia [$block findVia $first]
+        } else {
+          utl::error FLW 1116 "ECO: no via $first in the database"
+        }
+      }
       rect { $encoder addRect $first $second $third $fourth }
-      iterm { $encoder addITerm [[$block findInst $first] findITerm $second] }
-      bterm { $encoder addBTerm [$block findBTerm $first] }
       default { utl::error FLW 1113 "ECO: cannot splice wiring step $kind" }
     }
   }
@@ -752,8 +753,7 @@ proc route_eco {} {
   set ::env(ROUTE_LEFS) [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
   set ::env(ROUTE_THREADS) $::env(NUM_CORES)
   set ::env(ROUTE_LAYERS) "$::env(MIN_ROUTING_LAYER) $::env(MAX_ROUTING_LAYER)"
-  set ::env(ROUTE_ARGS) "-output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -droute_end_iter 64 -verbose 1 \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)"
+  set ::env(ROUTE_ARGS) "-output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -droute_end_iter 64 -verbose 1"
   set status [catch { exec openroad -python -no_init -no_splash -threads $::env(NUM_CORES) \
                         $::env(ECO_SCRIPTS)/route_changed.py >@stdout 2>@stderr } message]
   if { $status } {
@@ -768,33 +768,43 @@ proc route_eco {} {
 route_eco
 stage_time routed
 
-# Check the reached endpoints on the router's extraction
+# Check every endpoint on the router's extraction
 # The flow's extraction gives sign-off's slack, so a miss here is a miss there.
-proc extracted_misses { ends margin } {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/5_route_eco.spef
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
+# Every endpoint is read, because a leaf that a new flop joined moves the
+# clock of every flop on it. eco/extracted_check.tcl runs in its own session.
+proc extracted_misses {} {
+  set ::env(ECO_CHECK_ODB) 5_route_check.odb
+  write_db $::env(RESULTS_DIR)/5_route_check.odb
+  set status [catch { exec openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit \
+                        $::env(ECO_SCRIPTS)/extracted_check.tcl 2>@stderr } output]
+  file delete $::env(RESULTS_DIR)/5_route_check.odb
+  if { $status } {
+    utl::error FLW 1117 "ECO: the extraction check failed: $output"
   }
-  file delete $spef
   set misses {}
-  foreach kind {max min} {
-    set limit [expr { $kind == "max" ? 0 : $margin }]
-    foreach path_end [find_timing_paths -to $ends -path_delay $kind -group_path_count 1000 \
-                        -endpoint_path_count 1 -slack_max $limit] {
-      lappend misses [$path_end pin]
-      note [format "extracted %s %s %.1f" $kind [get_full_name [$path_end pin]] [expr { [$path_end slack] * 1e12 }]]
+  set worst 0
+  foreach line [split $output "\n"] {
+    if { [regexp {^check: miss (\S+) (\S+) (\S+)} $line -> kind pin slack] } {
+      note "extracted $kind $pin $slack"
+      set found [sta::find_pin $pin]
+      if { $found == "NULL" } {
+        set found [get_ports $pin]
+      }
+      lappend misses $found
+    } elseif { [regexp {^check: worst (\S+) (\S+)} $line -> kind slack] } {
+      note "extracted worst $kind $slack ps"
+      incr worst
     }
   }
-  note "worst setup [format %.1f [expr { [sta::worst_slack_cmd max] * 1e12 }]] ps, worst hold [format %.1f [expr { [sta::worst_slack_cmd min] * 1e12 }]] ps"
-  return [lsort -unique $misses]
+  if { $worst != 2 } {
+    utl::error FLW 1118 "ECO: the extraction check gave no worst slack: $output"
+  }
+  return $misses
 }
 
 # Repair what the extraction shows, at most twice
 for { set round 1 } { $round <= 2 } { incr round } {
-  set misses [extracted_misses [eco_endpoints] $::env(ECO_HOLD_MARGIN)]
+  set misses [extracted_misses]
   note "round $round: [llength $misses] endpoints below margin"
   if { [llength $misses] == 0 } {
     break
@@ -821,7 +831,7 @@ check_placement -verbose
 stage_time filled
 
 # Record what changed against the base
-# eco/except.py builds the frozen check's except list from these lines.
+# eco/frozen_except.py builds the frozen check's except list from these lines.
 set kept 0
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -32,55 +32,81 @@ def say(text):
     print(f"route_changed: {text}", flush=True)
 
 
-OPCODES = {
-    odb.dbWireDecoder.PATH: "path",
-    odb.dbWireDecoder.JUNCTION: "junction",
-    odb.dbWireDecoder.SHORT: "short",
-    odb.dbWireDecoder.VWIRE: "virtual",
-    odb.dbWireDecoder.POINT: "point",
-    odb.dbWireDecoder.POINT_EXT: "point_ext",
-    odb.dbWireDecoder.VIA: "via",
-    odb.dbWireDecoder.TECH_VIA: "tech_via",
-    odb.dbWireDecoder.RECT: "rect",
-    odb.dbWireDecoder.ITERM: "iterm",
-    odb.dbWireDecoder.BTERM: "bterm",
-    odb.dbWireDecoder.RULE: "rule",
-}
-
-
-# One decoded wiring step as encoder fields
-def step_fields(decoder, opcode):
-    kind = OPCODES.get(opcode)
-    if kind is None:
-        say(f"FAIL, unknown wire opcode {opcode}")
-        sys.exit(1)
-    fields = [kind]
-    if kind in ("path", "short", "virtual"):
-        fields += [decoder.getLayer().getName(), str(decoder.getWireType())]
-    if kind in ("junction", "short", "virtual"):
-        fields.append(str(decoder.getJunctionValue()))
-    if kind == "junction":
-        fields.append(str(decoder.getWireType()))
-    if kind == "point":
-        x, y = decoder.getPoint()
-        fields += [str(x), str(y), str(decoder.getJunctionId())]
-    if kind == "point_ext":
-        x, y, ext = decoder.getPoint_ext()
-        fields += [str(x), str(y), str(ext), str(decoder.getJunctionId())]
-    if kind == "via":
-        fields += [decoder.getVia().getName(), str(decoder.getJunctionId())]
-    if kind == "tech_via":
-        fields += [decoder.getTechVia().getName(), str(decoder.getJunctionId())]
-    if kind == "rect":
-        fields += [str(value) for value in decoder.getRect()]
-    if kind == "iterm":
-        iterm = decoder.getITerm()
-        fields += [iterm.getInst().getName(), iterm.getMTerm().getName()]
-    if kind == "bterm":
-        fields.append(decoder.getBTerm().getName())
-    if kind == "rule":
-        fields.append(decoder.getRule().getName())
-    return fields
+# Wiring of some nets in a DEF file, as encoder steps and as shapes
+def def_wiring(path, names, widths):
+    text = open(path).read()
+    section = text[text.index("\nNETS "):text.index("\nEND NETS")]
+    result = {}
+    for entry in section.split(";"):
+        tokens = entry.split()
+        if "-" not in tokens:
+            continue
+        name = tokens[tokens.index("-") + 1]
+        if name not in names:
+            continue
+        steps = []
+        shapes = set()
+        i = 0
+        layer = None
+        last = None
+        kind = "ROUTED"
+        starts = [index for index in range(1, len(tokens))
+                  if tokens[index] in ("ROUTED", "FIXED", "COVER") and tokens[index - 1] == "+"]
+        i = starts[0] if starts else len(tokens)
+        while i < len(tokens):
+            token = tokens[i]
+            if token in ("ROUTED", "FIXED", "COVER", "NOSHIELD") and i > 0 and tokens[i - 1] in ("+", "NEW"):
+                kind = token
+                i += 1
+                continue
+            if token == "NEW" or (token in ("ROUTED", "FIXED", "COVER")):
+                i += 1
+                continue
+            if i > 0 and tokens[i - 1] in ("ROUTED", "FIXED", "COVER", "NEW") and token in widths:
+                layer = token
+                steps.append(["path", layer, kind])
+                last = None
+                i += 1
+                continue
+            if token == "(":
+                end = tokens.index(")", i)
+                values = tokens[i + 1:end]
+                x = last[0] if values[0] == "*" else int(values[0])
+                y = last[1] if values[1] == "*" else int(values[1])
+                half = widths[layer] // 2
+                if len(values) > 2:
+                    steps.append(["point_ext", str(x), str(y), values[2], "-"])
+                    extension = int(values[2])
+                else:
+                    steps.append(["point", str(x), str(y), "-"])
+                    extension = half
+                if last is not None:
+                    x1, x2 = sorted((last[0], x))
+                    y1, y2 = sorted((last[1], y))
+                    grow_x = extension if x1 != x2 else half
+                    grow_y = extension if y1 != y2 else half
+                    shapes.add((layer, x1 - grow_x, y1 - grow_y, x2 + grow_x, y2 + grow_y))
+                last = (x, y)
+                i = end + 1
+                continue
+            if token == "RECT":
+                values = [int(value) for value in tokens[i + 2:i + 6]]
+                steps.append(["rect"] + [str(value) for value in values])
+                shapes.add((layer, last[0] + values[0], last[1] + values[1], last[0] + values[2], last[1] + values[3]))
+                i += 7
+                continue
+            if token in ("+", "USE", "SIGNAL", "CLOCK", "SOURCE", "TIMING", "NETLIST", "DIST", "USER",
+                         "WEIGHT", "NONDEFAULTRULE", "TAPER"):
+                i += 1
+                continue
+            if layer is not None and last is not None and token not in widths and token != ")":
+                steps.append(["via", token, "-"])
+                shapes.add((token, last[0], last[1]))
+                i += 1
+                continue
+            i += 1
+        result[name] = (steps, shapes)
+    return result
 
 
 start = time.time()
@@ -120,17 +146,6 @@ def over_new_cell(x1, y1, x2, y2):
     return False
 
 
-def wire_steps(wire):
-    steps = []
-    decoder = odb.dbWireDecoder()
-    decoder.begin(wire)
-    while True:
-        opcode = decoder.next()
-        if opcode == odb.dbWireDecoder.END_DECODE:
-            return steps
-        steps.append(step_fields(decoder, opcode))
-
-
 # Hold every other routed signal net as special wiring
 held = 0
 shapes = 0
@@ -167,7 +182,7 @@ for net in block.getNets():
             if not close and layer in low_layers:
                 close = over_new_cell(box.xMin(), box.yMin(), box.xMax(), box.yMax())
     if close:
-        neighbours[net.getName()] = wire_steps(wire)
+        neighbours[net.getName()] = None
         continue
     swire = odb.dbSWire_create(net, "ROUTED")
     for item in boxes:
@@ -179,6 +194,9 @@ for net in block.getNets():
     odb.dbWire_destroy(wire)
     net.setSpecial()
     held += 1
+widths = {layer.getName(): layer.getWidth() for layer in tech.getDB().getTech().getLayers()
+          if layer.getType() == "ROUTING"}
+before = def_wiring(os.environ["ROUTE_DEF"], set(neighbours), widths)
 missing = [name for name in changed if block.findNet(name) is None]
 if missing:
     say(f"FAIL, {len(missing)} changed nets are not in the DEF, first {missing[0]}")
@@ -195,26 +213,24 @@ design.evalTclString(f"detailed_route {os.environ['ROUTE_ARGS']}")
 say(f"routed, {time.time() - start:.0f} s")
 
 # Write the wiring of every changed net, and of every kept net the router moved
-unrouted = 0
+# The router's DEF carries its patches, which its Python decoder cannot read.
+routed_def = os.environ["ROUTE_WIRES"] + ".def"
+design.evalTclString(f"write_def {routed_def}")
+after = def_wiring(routed_def, changed | set(neighbours), widths)
+unrouted = [name for name in changed if not after.get(name, ([], set()))[0]]
+if unrouted:
+    say(f"FAIL, {len(unrouted)} changed nets left unrouted, first {unrouted[0]}")
+    sys.exit(1)
 moved = 0
 with open(os.environ["ROUTE_WIRES"], "w") as out:
     for name in sorted(changed) + sorted(neighbours):
-        net = block.findNet(name)
-        wire = net.getWire()
-        if wire is None:
-            unrouted += 1
-            say(f"no wiring for {name}")
-            continue
-        steps = wire_steps(wire)
+        steps, shapes = after[name]
         if name in neighbours:
-            if steps == neighbours[name]:
+            if shapes == before[name][1]:
                 continue
             moved += 1
         out.write(f"net\t{name}\n")
         for fields in steps:
             out.write("\t".join(fields) + "\n")
-if unrouted:
-    say(f"FAIL, {unrouted} nets left unrouted")
-    sys.exit(1)
 say(f"{moved} kept nets moved by the router")
 say(f"done, {time.time() - start:.0f} s")

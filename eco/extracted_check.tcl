@@ -1,0 +1,31 @@
+# Slack of the routed ECO on the router's extraction
+
+# Read the routed ECO
+# This runs in a session of its own, because extraction re-orders every
+# net's wires and drops the router's patches, which must not reach the
+# database that is routed or written.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_CHECK_ODB) 5_0_base.sdc
+
+# Extract both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_route_check.spef
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+file delete $spef
+
+# List the endpoints below the margins
+foreach kind {max min} {
+  set limit [expr { $kind == "max" ? 0 : $::env(ECO_HOLD_MARGIN) }]
+  foreach path_end [find_timing_paths -path_delay $kind -group_path_count 1000 \
+                      -endpoint_path_count 1 -slack_max $limit] {
+    set pin [$path_end pin]
+    set term [sta::sta_to_db_pin $pin]
+    set name [expr { $term == "NULL" ? [get_full_name $pin] : "[[$term getInst] getName]/[[$term getMTerm] getName]" }]
+    puts [format "check: miss %s %s %.1f" $kind $name [expr { [$path_end slack] * 1e12 }]]
+  }
+  puts [format "check: worst %s %.1f" $kind [expr { [sta::worst_slack_cmd $kind] * 1e12 }]]
+}
