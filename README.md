@@ -41,13 +41,12 @@ below the median. The RTL and the testbench did not change.
 Release 1.1 misses three targets of its own: the hold cell count, the
 workload power (57.03 mW against below 57.0 mW) and the drop in cells and
 cell area, which is 25 cells and 3 um2 short of the hold cells removed. They
-are listed under *Open items* below. They are not rows of `signoff/pending`,
-because sign-off's lock admits there only the locked `spinebill_rast:*` rows,
-which must name one of its checks. With the three rows in the file the
-release run failed its lock check (`3 pending rows are not on the locked
-list`). A `tool:` row for the lock itself is refused (`the lock can't be left
-open`), and so is a second list in `tb/pending` (`keep one`), so
-`signoff/pending` is empty and the misses stand here.
+are rows of `signoff/pending` (`hold_cells`, `workload_power`,
+`cell_reduction`) and are listed under *Open items* below. When release 1.1
+was marked, the lock admitted only the locked `spinebill_rast:*` rows, and
+the release run failed its lock check with the three rows in the file; the
+lock of release 1.2 admits any row under a key without a colon, so the rows
+moved there.
 
 **Release 1.0** is r11, commit d270369, with `SIGNOFF PASS spinebill_rast:
 30 passed` from the release run. r11 reused the synthesis, floorplan and
