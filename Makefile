@@ -169,12 +169,16 @@ clean:
 ECO_DIR = build/eco1
 ECO_SRC = $(ECO_DIR)/src
 
+# The copy is refreshed by content, so that an unchanged patch does not
+# make the synthesis run again.
 eco-src:
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
-	patch -s -d $(ECO_SRC) -p1 < eco/rtl.patch
-	patch -s -d $(ECO_SRC) -p1 < eco/tb.patch
+	rm -rf $(ECO_SRC).new
+	mkdir -p $(ECO_SRC).new $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC).new/
+	patch -s -d $(ECO_SRC).new -p1 < eco/rtl.patch
+	patch -s -d $(ECO_SRC).new -p1 < eco/tb.patch
+	rsync -a --checksum --delete $(ECO_SRC).new/ $(ECO_SRC)/
+	rm -rf $(ECO_SRC).new
 
 # Synthesis of the patched RTL, which is also the ECO level's files.synth
 ECO_SYNTH_WORK = $(ECO_DIR)/synth

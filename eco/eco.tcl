@@ -744,6 +744,7 @@ proc route_eco {} {
   set ::env(ROUTE_CELLS) $scratch/cells.txt
   set ::env(ROUTE_MARGIN) 0.5
   set ::env(ROUTE_NEAR_LAYERS) "M1 M2 M3"
+  set ::env(ROUTE_NEIGHBOURS) route
   write_def $scratch/in.def
   write_guides $scratch/in.guide
   set ::env(ROUTE_DEF) $scratch/in.def

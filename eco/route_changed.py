@@ -150,6 +150,7 @@ def over_new_cell(x1, y1, x2, y2):
 held = 0
 shapes = 0
 neighbours = {}
+rerouted_neighbours = 0
 for net in block.getNets():
     if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
         continue
@@ -181,6 +182,11 @@ for net in block.getNets():
                 boxes.append((shape.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
             if not close and layer in low_layers:
                 close = over_new_cell(box.xMin(), box.yMin(), box.xMax(), box.yMax())
+    if close and os.environ["ROUTE_NEIGHBOURS"] == "route":
+        odb.dbWire_destroy(wire)
+        changed.add(net.getName())
+        rerouted_neighbours += 1
+        continue
     if close:
         neighbours[net.getName()] = None
         continue
@@ -202,7 +208,8 @@ if missing:
     say(f"FAIL, {len(missing)} changed nets are not in the DEF, first {missing[0]}")
     sys.exit(1)
 say(f"{held} nets held as {shapes} special shapes, {len(neighbours)} kept with their wires "
-    f"over new cells, {len(changed)} to route, {time.time() - start:.0f} s")
+    f"and {rerouted_neighbours} taken off over new cells, {len(changed)} to route, "
+    f"{time.time() - start:.0f} s")
 
 # Route the changed nets on their global routes
 design.evalTclString(f"set_thread_count {os.environ['ROUTE_THREADS']}")

@@ -135,7 +135,11 @@ signoff/spinebill_rast.toml --only lock,design,bench,coverage,mutants`, the
 four-state power-on check, the flow through global placement with the scan
 chains stitched (which fails on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro or an unconnected supply), `signoff run
---early` on the placed database, and the floorplan and scan chain checks.
+--early` on the placed database, the floorplan and scan chain checks, and
+`make eco-ci`: `signoff run signoff/spinebill_rast_eco1.toml --only
+lock,design,bench` with both patches applied and `--early` on the patched
+synthesis. Coverage and mutants of the patched RTL, the ECO stage and
+everything after it run only in `make signoff`.
 `.ci/run` installs what it needs and runs it. It passed in 885 s from a clean
 clone of commit 58c6776 with an empty HOME, while r20's placement and clock
 tree shared the machine, in 1,518 s from a clean clone of commit 0af23ba
@@ -149,9 +153,15 @@ commit 31eeafa with the machine to itself.
 | `make check-floorplan` | outline, utilization, keep-outs, pin sides, macro orientation, routing layers and scan chains of the placed design |
 | `make fourstate` | four-state power-on run in Icarus; no control output unknown after reset |
 | `make cts`, `make route`, `make finish` | clock tree with balancing, scan order by the tree and hold repair, global routing with hold repair, detailed routing with a hold check on the routed design, fill, GDS and final netlist |
-| `make signoff` | rebuilds to GDS, runs `signoff run` in full with `--record`, then `make own-checks`; it took 118 minutes for r20 and is not in CI |
+| `make signoff` | rebuilds release 1.1 to GDS and runs `signoff run` on it in full with `--record`; if that passes, runs `make eco` and `signoff run signoff/spinebill_rast_eco1.toml`, then the own checks on both levels; it is not in CI |
 | `make own-checks` | insertion delay and skew per clock and corner, SLVT share, utilization, scan chain rules, the scan shift simulation of the routed netlist, the four-state run, and last the hold cell count |
 | `make handoff RUN=rNN` | the views for the chip top under `build/handoff/`, read back together at the end |
+| `make eco-src` | copies `rtl/` and `tb/` to `build/eco1/src/` and applies `eco/rtl.patch` and `eco/tb.patch` (release 1.2) |
+| `make eco-synth` | synthesizes the patched RTL with the flow's synthesis; the netlist is `spinebill_rast_eco1`'s `files.synth` |
+| `make eco ECO_RUN=rNN` | the ECO stage on the signed-off base: patch from the two syntheses, edits, placement, repair, route of the changed nets, fill, final netlist and GDS, and the frozen check's except list (`eco/frozen_except.toml`) |
+| `make eco-own-checks` | the own checks on the ECO database and the patched RTL |
+| `make eco-handoff RUN=rNN` | the views for the chip top from the ECO database |
+| `make eco-ci` | the ECO level's lock, design and bench checks, and `--early` on the patched synthesis |
 
 Each stage runs at a fixed thread count, set at the top of the `Makefile`. A
 clean rebuild of release 1.0 (commit e4f0470) repeated r11 exactly through
