@@ -194,6 +194,7 @@ ECO_LOGS    = $(WORK)/logs/asap7/spinebill_rast/eco1
 ECO_THREADS = 14
 ECO_ORFS    = $(ORFS) FLOW_VARIANT=eco1
 ECO_RUN    ?= local
+ECO_ROUTE  ?= scratch
 
 eco: eco-synth
 	python3 -c "import json, sys; verdict = json.load(open('$(SIGNOFF_OUT)/report.json'))['verdict']; \
@@ -209,7 +210,7 @@ eco: eco-synth
 	  $(FLOW_HOME)/platforms/asap7/lef eco/changed_registers.txt $(ECO_DIR)/patch.txt > $(ECO_LOGS)/eco_diff.log
 	grep -v "changed u_" $(ECO_LOGS)/eco_diff.log
 	ECO_PATCH=$(abspath $(ECO_DIR)/patch.txt) ECO_RECORD=$(abspath $(ECO_DIR)/record.txt) \
-	  ECO_CHAINS_IN=$(abspath $(RESULTS)/scan_chains.txt) ECO_SCRIPTS=$(abspath eco) \
+	  ECO_CHAINS_IN=$(abspath $(RESULTS)/scan_chains.txt) ECO_SCRIPTS=$(abspath eco) ECO_ROUTE=$(ECO_ROUTE) \
 	  $(ECO_ORFS) NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=eco/eco.tcl RUN_LOG_NAME_STEM=5_eco
 	cp $(ECO_RESULTS)/5_0_base.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ECO_ORFS) NUM_CORES=$(FINISH_THREADS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report

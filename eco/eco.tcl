@@ -711,11 +711,67 @@ proc splice_wires { path } {
   return $names
 }
 
+# Route the changed nets over the kept wires
+# The router keeps every net that has wires for its first three passes and
+# may then move one next to a violation.
+proc route_in_place {} {
+  global block
+  set count 0
+  foreach name [nets_to_route] {
+    set net [$block findNet $name]
+    if { $net == "NULL" } {
+      continue
+    }
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts $::record "rerouted $name"
+    incr count
+  }
+  note "changed nets $count, routed over the kept wires"
+  global_connect
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+    -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
+  if { ![design_is_routed] } {
+    utl::error FLW 1112 "ECO: the design has unrouted nets"
+  }
+}
+
+# Route every net again from its global route
+# The fallback when no incremental route converges: every signal wire is
+# taken off, as in the flow's own repair on the routed design.
+proc route_from_guides {} {
+  global block
+  set count 0
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      puts $::record "rerouted [$net getName]"
+      incr count
+    }
+  }
+  note "nets routed again $count, every signal net"
+  global_connect
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+    -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
+  if { ![design_is_routed] } {
+    utl::error FLW 1112 "ECO: the design has unrouted nets"
+  }
+}
+
 # Route the changed nets in a scratch session and splice them back
 # The scratch session holds every other net as special wiring (see
 # eco/route_changed.py), so the router works only where a changed net runs.
 proc route_eco {} {
   global block
+  if { $::env(ECO_ROUTE) == "guides" } {
+    route_from_guides
+    return
+  }
+  if { $::env(ECO_ROUTE) == "inplace" } {
+    route_in_place
+    return
+  }
   set names {}
   foreach name [nets_to_route] {
     set net [$block findNet $name]
