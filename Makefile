@@ -188,13 +188,16 @@ eco-synth: eco-src
 	$(MAKE) synth WORK=$(ECO_SYNTH_WORK) RTL="$$(ls $(ECO_SRC)/rtl/*.sv | tr '\n' ' ')"
 
 # The ECO stage, from the signed-off base to GDS
-# It starts only from a base that this build has just signed off.
+# It starts only from a base that this build has just signed off. ECO_ROUTE
+# picks the route: guides (every net from its global route, the default,
+# because neither incremental route converged in the trials), scratch (the
+# changed nets alone beside the kept wires) or inplace (over the kept wires).
 ECO_RESULTS = $(WORK)/results/asap7/spinebill_rast/eco1
 ECO_LOGS    = $(WORK)/logs/asap7/spinebill_rast/eco1
 ECO_THREADS = 14
 ECO_ORFS    = $(ORFS) FLOW_VARIANT=eco1
 ECO_RUN    ?= local
-ECO_ROUTE  ?= scratch
+ECO_ROUTE  ?= guides
 
 eco: eco-synth
 	python3 -c "import json, sys; verdict = json.load(open('$(SIGNOFF_OUT)/report.json'))['verdict']; \
