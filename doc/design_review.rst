@@ -253,11 +253,15 @@ bench of ``signoff/spinebill_rast_eco1.toml``.
        and the only route that worked took every signal wire off, so the ECO
        would reroute nearly every net and take over an hour.
      - high
-     - The route was tried first with a small change on a routed base. A
-       detailed route over the kept wires skips them (the router's
-       incremental mode) but still sweeps the whole die in its first pass,
-       so the ECO routes the changed nets in a scratch session with every
-       other net held as special wiring and splices their wiring back.
+     - The route was tried first with a small change on a routed base, then
+       three ways on the rebuilt base: the changed nets in a scratch session
+       with the other nets held as special wiring (with the nets over the
+       new cells kept or routed again), and over the kept wires. None
+       converged within the stage's time, so the ECO routes every net from
+       its global route, and the incremental targets are listed as missed.
+       r19's failure came from the extraction in its session, which had
+       re-ordered every wire and dropped the router's patches; the ECO
+       stage extracts only a copy, in a session of its own.
      - The route trials and the ECO stage's router lines, frozen figures and
        stage time in the run record *Release 1.2 ECO*
    * - E2

@@ -5,8 +5,14 @@ Each instance of Spinebill-RAST is one channel of the pattern generator. It
 rasterizes a band of the 2,048-pixel modulator row that is ``FILL_COLUMNS``
 pixels wide. This release is built with 32 fill columns, so the chip top
 instantiates the block 64 times, one instance for each 32-pixel band. The
-``ID`` register reads ``0x53420120`` in this release, and its low byte gives
-the column count.
+``ID`` register reads ``0x53420220`` in release 1.2 (``0x53420120`` in
+release 1.1), and its low byte gives the column count.
+
+Release 1.2 adds the die skip. Mark a die that is missing or out of
+tolerance by setting bit 113 of its die entry, and send its jobs as usual:
+each sends 64 rows of dose 0 in its turn, and ``SKIPPED_JOBS`` (``0x002C``)
+counts them. Release 1.2 is an ECO on release 1.1's layout, so its views
+replace release 1.1's, and the chip top must take them together.
 
 Band windows
 ------------

@@ -127,14 +127,23 @@ stage; the trials shared the machine as noted.
    * - 4, r22
      - The ECO over the kept wires in the ECO session (ECO_ROUTE=inplace)
      - 1,595
-     - See below
+     - Pin access 3:36, first pass 19:17 with 5,660 violations, second pass 22:28 with 2,447 (the first with CI on the machine). The third pass stopped on DRT-1231: two base cells' pins (in the edge setup and the edge table) had no access point
 
 Held as special wiring, the kept wires cannot be moved, and the new cells
 sit in rows whose M2 to M4 tracks they already fill, so the router ended
 every pass with hundreds of end-of-line and short violations next to the new
 pins and lost about a quarter of them a pass. Over the kept wires the router
 may move a kept net next to a violation from its fourth pass on, but its
-first three passes sweep every window of the die.
+first three passes sweep every window of the die at the cost of a full
+pass, and the third stopped on base pins without access. Sign-off's notes
+take the wires off any net that the router reports without access and
+route again, which would have cost another set of full passes. With four
+trials stopped, the ECO stage routes every net from its global route
+(``ECO_ROUTE=guides``, the default), as the issue's fallback asks, and keeps
+the two incremental routes selectable (``scratch`` and ``inplace``). The
+targets that need an incremental route (at most 2% of nets rerouted, and the
+stage within half of the base's detailed route) are missed, with the figures
+below.
 
 Why r19 failed
 --------------
