@@ -32,6 +32,8 @@ r18 fa0c079    clock tree      32, ABC      +12.9    0        -3.3   n/a       n
 r19 fa0c079    detailed route  32, ABC      n/a      n/a      n/a    n/a       n/a    n/a     214.3 x 133.9
 r20 58c6776    GDS, sign-off   32, ABC      +8.5     0        +5.8   0         0      62,412  214.3 x 133.9
 r21 37e9333    global route    32, ABC      +24.4    0        +9.9   0         n/a    n/a     214.3 x 133.9
+r22 4a6c548    GDS, sign-off   32, ABC      +13.0    0        +5.2   0         0      62,412  214.3 x 133.9
+r23 4e86535    detailed route  32, ABC      n/a      n/a      n/a    0         n/a    n/a     214.3 x 133.9
 === ========== =============== ============ ======== ======== ====== ========= ====== ======= ============
 
 From r06 on, the run is stitched for scan, the tree stage repairs hold, and
@@ -48,12 +50,18 @@ corner sessions, placement parasitics, hold at FF). r14 was stopped during
 global routing and r19 is a repair of r11's routed database, so neither has
 figures of its own. r20 is one ``make signoff`` of commit 58c6776 from a clean
 clone, and r21 repeats its tree stage and global route from r11's placement.
-The record *Hold repair and scan order* gives each run's hold cells.
+The record *Hold repair and scan order* gives each run's hold cells. r22 is
+one ``make signoff`` of commit 4a6c548 from a clean clone, the rebuilt base
+of release 1.2, and its row gives that base. r22's ECO stage and
+``spinebill_rast_eco1``'s sign-off ran later in the same tree at later
+commits, and r23, a clean ``make signoff`` meant to hold both, was stopped
+in detailed routing (record *Release 1.2 ECO*).
 
 Records, by title: *Trial synthesis and the choice of FILL_COLUMNS* (r01 to
 r03), *Placed timing of the trial netlist* (r04), *First clock tree* (r05),
 *Clock tree rework* (r06, r07), *First full pass* (r08), *Closure runs*
-(r09 to r11) and *Hold repair and scan order* (r12 to r21).
+(r09 to r11), *Hold repair and scan order* (r12 to r21) and *Release 1.2
+ECO* (r22, r23).
 
 Verification runs on the RTL (bench, mutants, four-state run) are recorded in
 *Bench, mutants and the four-state run*, the scan shift simulation in *Scan
