@@ -860,6 +860,8 @@ proc extracted_misses {} {
 }
 
 # Repair what the extraction shows, at most twice
+# A repair round routes only its own few nets, in the scratch session, even
+# after a route of every net.
 for { set round 1 } { $round <= 2 } { incr round } {
   set misses [extracted_misses]
   note "round $round: [llength $misses] endpoints below margin"
@@ -874,6 +876,7 @@ for { set round 1 } { $round <= 2 } { incr round } {
   repair_eco $misses 0 $::env(ECO_HOLD_MARGIN) $::env(ECO_HOLD_MARGIN)
   legalize
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_round.rpt
+  set ::env(ECO_ROUTE) scratch
   route_eco
   stage_time "round $round"
 }
