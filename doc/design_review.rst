@@ -304,3 +304,9 @@ bench of ``signoff/spinebill_rast_eco1.toml``.
        stage's record of added, removed, resized and moved cells.
      - The ``frozen`` check of ``spinebill_rast_eco1`` and its figures in the
        run record *Release 1.2 ECO*
+
+The bench cases of E3 and E4 pass on the patched RTL in both benches. The ECO
+database of release 1.2 did not finish within the session that built it, so
+the clock tree, scan and scan shift checks of E4 on the ECO's netlist and the
+frozen check of E5 have not run yet, and E1's route is the fallback from the
+guides (run record *Release 1.2 ECO*).

@@ -163,6 +163,51 @@ The flow's own check on the routed design (``flow/route_hold_eco.tcl``)
 extracts in its session too, but writes the database only after a full
 route from the guides, a branch that has never run.
 
+The ECO stage on r22's base
+---------------------------
+
+``make eco ECO_RUN=r22`` ran at commit 5a8a567 with the route from the
+guides, alone on the machine. It read the base at 04:59, had the patch
+applied, the new cells placed and the reached endpoints repaired 107 s after
+loading (no setup miss, 32 hold misses repaired), and then took the wires off
+every signal net (61,339) and routed them again from their global routes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - ECO route (r22 base)
+     - r22's base route
+   * - Pin access
+     - 4:13
+     - 3:44
+   * - 1
+     - 24:17, 22,703 violations
+     - 26:44, 19,773
+   * - 2
+     - 30:17, 3,837
+     - 26:22, 2,286
+   * - 3
+     - 17:45, 2,915
+     - 14:13, 1,444
+   * - 4
+     - 14:22, 892
+     - 5:52, 33
+   * - 5
+     - not finished at 06:35
+     - 0:44, 0
+
+The ECO's route converges more slowly than the base's, though it routes the
+same nets from the same guides plus the new ones, because the new cells sit
+in gaps of rows whose tracks the base's routes fill. The base's route shared
+the machine with the trials for its first passes, the ECO's did not. At
+06:35 the fifth pass was running, and the session's time did not allow the
+rest of the stage (the extraction check, fill, final report and GDS), the
+sign-off of ``spinebill_rast_eco1``, its own checks, hand-off views or
+release run. The stage's figures of cells added and removed stand in the
+patch and sweep above: 951 added (36 flops), 655 removed, 45 changed
+endpoints, 1,595 changed nets.
+
 r23
 ---
 

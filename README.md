@@ -18,6 +18,29 @@ between the two row buffers, AXI4-Lite registers (brown) in the north-west.
 
 ## Status
 
+**Release 1.2** (the die skip: die entry bit 113, `SKIPPED_JOBS` at 0x002C,
+`ID` revision 8'h02) is built as an ECO on release 1.1's routed database and
+is not marked: its ECO database did not finish within the session, so
+`spinebill_rast_eco1` has no sign-off verdict yet, and release 1.1 stays the
+signed-off release. The released RTL, benches and flow are unchanged.
+`eco/rtl.patch` and `eco/tb.patch` are applied to a copy, and `make eco`
+builds the ECO on the base that the same build has just signed off. Run r22
+is `make signoff` from a clean clone of commit 4a6c548, which rebuilt release
+1.1 and signed it off (`SIGNOFF PASS spinebill_rast: 29 passed`, own checks
+passed but the hold cell count). In the same tree, `make eco ECO_RUN=r22` at
+commit 5a8a567 built the ECO and routed every net from its global route,
+after four incremental route trials had not converged (run record *Release
+1.2 ECO*). Its detailed route had finished four passes (892 violations left)
+at 06:35, late in the session, and no sign-off of the ECO level followed. On the patched RTL, `signoff run signoff/spinebill_rast_eco1.toml
+--only lock,design,bench` passes (in CI), and so does the four-state run.
+
+To build release 1.2, run `make signoff`: it rebuilds the base, signs it
+off, runs the ECO stage with its default route, signs off both levels and
+runs the own checks on both. The open items of release 1.2 are rows of
+`signoff/pending` and are listed under *Open items*. The repair round of the
+ECO stage after a miss on the extraction and the re-route branch of
+`flow/route_hold_eco.tcl` have never run.
+
 **Release 1.1** is run r20, one `make signoff` from a clean clone of commit
 58c6776. Sign-off ended with `SIGNOFF PASS spinebill_rast: 29 passed`. Of the
 own scripts, insertion delay and skew per clock and corner, SLVT share,
@@ -27,7 +50,11 @@ power-on run passed (`make own-checks`), and the hold cell count failed with
 signoff/spinebill_rast.toml --release` on r20, after `make handoff RUN=r20`,
 ended with `SIGNOFF PASS spinebill_rast: 30 passed` (not applicable: frozen,
 antenna, rebuilt, levels), with the planted fault in the hand-off views
-included. The commits after 58c6776 change documents and records only. The
+included. The commits after 58c6776 leave the release 1.1 flow, RTL, constraints and
+benches unchanged; they add release 1.2's patches, ECO stage and level, own
+script changes and documents. To build release 1.1, check out 58c6776 and run
+`make signoff`, or run `make finish` at a later commit, which builds the same
+base (r22 repeated r20's placement and tree exactly). The
 block is flat, so its timing is already flat and there is no lower level.
 `runs/signoff.csv` holds the figures that sign-off recorded.
 
@@ -99,14 +126,23 @@ active list SRAM's supply pin.
 
 ## Open items
 
-These misses of release 1.1 are the project's own (run record *Hold repair and
-scan order*):
+Each is a row of `signoff/pending` under the same key. These misses of
+release 1.1 are the project's own (run record *Hold repair and scan order*):
 
 | Item | Figure and cause |
 |---|---|
 | `hold_cells` | 3,194 hold cells in r20 against at most 1,500 (scripts/check_cells). Scan hops take 782, functional inputs 2,099 and SRAM inputs 313. The two repairs before routing need margins that cover the largest loss of hold slack to sign-off measured on r11 (16 ps, and 7 ps for scan hops inside one leaf buffer), because a repair on the routed design could not be routed incrementally (r19). With 5 ps margins the tree stage placed 1,305 (r18). Best figure 3,194 (r20). |
 | `workload_power` | 57.03 mW in r20 (sign-off's power_mw) against below 57.0 mW. The removed hold cells saved 0.088 mW of combinational power, while 21 more balancing buffers added 0.063 mW of clock power and the longer scan hops 0.088 mW of sequential and switching power (run record Hold repair and scan order). |
 | `cell_reduction` | cells fell by 3,621 and cell area by 360.0 um2 from 1.0 to r20, against the 3,646 hold cells and 363.2 um2 removed. The 21 more balancing buffers of the tighter branch window take most of the 25 cells and 3.2 um2. |
+
+These items of release 1.2 are the ECO's own (run record *Release 1.2 ECO*):
+
+| Item | Figure and cause |
+|---|---|
+| `eco_signoff` | `spinebill_rast_eco1` has no sign-off verdict, own checks or hand-off views, and release 1.2 is not marked. r22's ECO stage started at 04:59 and its route of every net from the guides had not finished at 06:35, after four passes with 22,703, 3,837, 2,915 and 892 violations (r22's base route reached 0 in its fifth), because four incremental route trials had taken the session's time. |
+| `eco_one_build` | The figures so far come from r22's base build (clean clone of 4a6c548) and its ECO stage at a later commit in the same tree, not from one clean `make signoff` of the final commit. r23, started for that, shared the machine with the route trials and was stopped in detailed routing. |
+| `eco_nets_rerouted` | Every signal net (61,339) is rerouted by the route from the guides, against at most 2%. No incremental route converged in four trials: the scratch route with the other wires held stopped at 642 and 622 violations (the nets over new cells kept or routed again), and the route over the kept wires stopped on base pins without an access point. The changed nets alone are 1,595 (2.5%), because synthesis rebuilt the register block's read multiplexer (702 of the 951 new cells). |
+| `eco_stage_time` | Over 90 minutes from reading the base into the detailed route, against half of r22's base detailed route (74 minutes, so 37), because the stage holds a full detailed route. |
 
 ## RTL freeze and outline
 
