@@ -144,6 +144,12 @@ These items of release 1.2 are the ECO's own (run record *Release 1.2 ECO*):
 | `eco_nets_rerouted` | Every signal net (61,339) is rerouted by the route from the guides, against at most 2%. No incremental route converged in four trials: the scratch route with the other wires held stopped at 642 and 622 violations (the nets over new cells kept or routed again), and the route over the kept wires stopped on base pins without an access point. The changed nets alone are 1,595 (2.5%), because synthesis rebuilt the register block's read multiplexer (702 of the 951 new cells). |
 | `eco_stage_time` | Over 90 minutes from reading the base into the detailed route, against half of r22's base detailed route (74 minutes, so 37), because the stage holds a full detailed route. |
 
+The released bench's `test=backpressure` fails at seeds 2 and 3 (`STALL_BUFFER
+stays 0 although jobs waited for a row buffer`) on release 1.1's RTL as well
+as on the patched one, which the bench patch's author found. Sign-off runs
+seed 1 only, so the weakness stays in the released bench, which the lock
+freezes.
+
 ## RTL freeze and outline
 
 The RTL was frozen with the first full pass. After the freeze an RTL change
