@@ -194,14 +194,18 @@ every signal net (61,339) and routed them again from their global routes.
      - 14:22, 892
      - 5:52, 33
    * - 5
-     - not finished at 06:35
+     - 10:24, 577
      - 0:44, 0
+   * - 6
+     - not finished at 06:45
+     - none
 
 The ECO's route converges more slowly than the base's, though it routes the
 same nets from the same guides plus the new ones, because the new cells sit
 in gaps of rows whose tracks the base's routes fill. The base's route shared
 the machine with the trials for its first passes, the ECO's did not. At
-06:35 the fifth pass was running, and the session's time did not allow the
+06:45 the sixth pass was running, with about a third fewer violations a
+pass, and the session's time did not allow the
 rest of the stage (the extraction check, fill, final report and GDS), the
 sign-off of ``spinebill_rast_eco1``, its own checks, hand-off views or
 release run. The stage's figures of cells added and removed stand in the
