@@ -197,15 +197,15 @@ every signal net (61,339) and routed them again from their global routes.
      - 10:24, 577
      - 0:44, 0
    * - 6
-     - not finished at 06:45
+     - stopped at 06:45
      - none
 
 The ECO's route converges more slowly than the base's, though it routes the
 same nets from the same guides plus the new ones, because the new cells sit
 in gaps of rows whose tracks the base's routes fill. The base's route shared
-the machine with the trials for its first passes, the ECO's did not. At
-06:45 the sixth pass was running, with about a third fewer violations a
-pass, and the session's time did not allow the
+the machine with the trials for its first passes, the ECO's did not. The
+route lost about a third of its violations a pass, and it was stopped in its
+sixth pass at 06:45, because the session's time did not allow the
 rest of the stage (the extraction check, fill, final report and GDS), the
 sign-off of ``spinebill_rast_eco1``, its own checks, hand-off views or
 release run. The stage's figures of cells added and removed stand in the

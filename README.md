@@ -30,8 +30,9 @@ is `make signoff` from a clean clone of commit 4a6c548, which rebuilt release
 passed but the hold cell count). In the same tree, `make eco ECO_RUN=r22` at
 commit 5a8a567 built the ECO and routed every net from its global route,
 after four incremental route trials had not converged (run record *Release
-1.2 ECO*). Its detailed route had finished five passes (577 violations left)
-at 06:45, late in the session, and no sign-off of the ECO level followed.
+1.2 ECO*). Its detailed route was stopped in its sixth pass at 06:45, with 577
+violations left after the fifth, to leave the machine to the last CI run,
+so no sign-off of the ECO level followed.
 On the patched RTL, `signoff run signoff/spinebill_rast_eco1.toml --only
 lock,design,bench` passes (in CI), and so does the four-state run.
 
@@ -140,7 +141,7 @@ These items of release 1.2 are the ECO's own (run record *Release 1.2 ECO*):
 
 | Item | Figure and cause |
 |---|---|
-| `eco_signoff` | `spinebill_rast_eco1` has no sign-off verdict, own checks or hand-off views, and release 1.2 is not marked. r22's ECO stage started at 04:59 and its route of every net from the guides had not finished at 06:45, after five passes with 22,703, 3,837, 2,915, 892 and 577 violations (r22's base route reached 0 in its fifth), because four incremental route trials had taken the session's time. |
+| `eco_signoff` | `spinebill_rast_eco1` has no sign-off verdict, own checks or hand-off views, and release 1.2 is not marked. r22's ECO stage started at 04:59 and its route of every net from the guides was stopped at 06:45 in its sixth pass, after five passes with 22,703, 3,837, 2,915, 892 and 577 violations (r22's base route reached 0 in its fifth), because four incremental route trials had taken the session's time. |
 | `eco_one_build` | The figures so far come from r22's base build (clean clone of 4a6c548) and its ECO stage at a later commit in the same tree, not from one clean `make signoff` of the final commit. r23, started for that, shared the machine with the route trials and was stopped in detailed routing. |
 | `eco_nets_rerouted` | Every signal net (61,339) is rerouted by the route from the guides, against at most 2%. No incremental route converged in four trials: the scratch route with the other wires held stopped at 642 and 622 violations (the nets over new cells kept or routed again), and the route over the kept wires stopped on base pins without an access point. The changed nets alone are 1,595 (2.5%), because synthesis rebuilt the register block's read multiplexer (702 of the 951 new cells). |
 | `eco_stage_time` | Over 90 minutes from reading the base into the detailed route, against half of r22's base detailed route (74 minutes, so 37), because the stage holds a full detailed route. |
