@@ -13,10 +13,12 @@ The rebuilt base (r22)
 
 r22 is ``make signoff`` from a clean clone of commit 4a6c548, whose flow,
 RTL and constraints are those of release 1.1 (the commits after it add the
-ECO and change no file that the base build reads). Sign-off ended with
+ECO, own script options and documents, and change no recipe or input of the
+base's stages from synthesis to GDS). Sign-off ended with
 ``SIGNOFF PASS spinebill_rast: 29 passed``, and the own checks passed except
-the hold cell count, as in r20. Placement and the tree repeat r20 exactly
-(62,667 placed cells, 3,194 hold cells); detailed routing does not:
+the hold cell count, as in r20. The synthesized netlist equals r20's byte for
+byte, and the cell counts equal r20's (62,667 placed cells, 3,194 hold
+cells); detailed routing does not repeat:
 
 .. list-table::
    :header-rows: 1

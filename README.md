@@ -52,11 +52,12 @@ power-on run passed (`make own-checks`), and the hold cell count failed with
 signoff/spinebill_rast.toml --release` on r20, after `make handoff RUN=r20`,
 ended with `SIGNOFF PASS spinebill_rast: 30 passed` (not applicable: frozen,
 antenna, rebuilt, levels), with the planted fault in the hand-off views
-included. The commits after 58c6776 leave the release 1.1 flow, RTL, constraints and
-benches unchanged; they add release 1.2's patches, ECO stage and level, own
+included. The commits after 58c6776 leave the release 1.1 flow, RTL,
+constraints and benches unchanged; they add release 1.2's patches, ECO stage and level, own
 script changes and documents. To build release 1.1, check out 58c6776 and run
 `make signoff`, or run `make finish` at a later commit, which builds the same
-base (r22 repeated r20's placement and tree exactly). The
+base up to detailed routing (r22's synthesized netlist equals r20's byte for
+byte, and its cell and hold cell counts equal r20's). The
 block is flat, so its timing is already flat and there is no lower level.
 `runs/signoff.csv` holds the figures that sign-off recorded.
 
