@@ -1,23 +1,8 @@
 #!/usr/bin/env python3
 # Functional patch from two syntheses
 
-"""Compare the synthesized netlists of the released and the patched RTL and
-write the patch that eco/eco.tcl applies to the routed database.
-
-Every endpoint (a flop's or clock gate's data pin, a macro's input, an output
-port) gets a structural signature of its fan-in cone, with flops, macros,
-clock gates and ports as leaves and buffers seen through. An endpoint whose
-signature differs, or that is new, is changed. Its new cone is copied from
-the patched netlist down to the first net whose signature some net of the
-released netlist also has, and that net is taken from the database by its
-driver's instance and pin. Net names are never matched, because synthesis
-numbers them afresh.
-
-    eco_diff.py BASE.v PATCHED.v DB_CELLS.txt LEF_DIR REGISTERS.txt OUT.txt
-
-DB_CELLS.txt lists the database's instances, one "NAME MASTER" a line, so
-that only drivers still in the layout are reused.
-"""
+# Usage: eco_diff.py BASE.v PATCHED.v DB_CELLS.txt LEF_DIR REGISTERS.txt OUT.txt
+# DB_CELLS.txt lists the database's instances, "NAME<tab>MASTER" a line.
 
 import hashlib
 import re
@@ -470,6 +455,9 @@ def main():
           f"{len(new_cells)} new and {len(removed)} removed flops, gates and macros", flush=True)
 
     # Index the released nets that survive in the database
+# A patched net reuses a released net of the same structure, taken from the
+# layout by its driver's instance and pin, because synthesis numbers nets
+# afresh.
     reuse = {}
     for net, driver in base.driver.items():
         if driver[0] == "cell":

@@ -1,23 +1,11 @@
 # Route the changed nets alone
 
-"""Route the ECO's changed nets in a scratch database read from DEF, with
-every other signal net held as special wiring, and write the new wiring for
-eco/eco.tcl to splice back.
-
-A detailed route over the kept wires takes a full pass of the router over
-the die, because every net with wires joins each window's search. Held as
-special wiring, the kept wires are plain obstacles, and only windows with a
-changed net do any work.
-
-Nets whose wires run over a new cell (ROUTE_CELLS, within ROUTE_MARGIN um,
-on ROUTE_NEAR_LAYERS) stay ordinary nets with their wires. The router keeps
-them unless a violation next to a new pin needs the room, and those it moves
-are spliced back too.
-
-Environment: ROUTE_DEF, ROUTE_GUIDES, ROUTE_NETS (one name a line),
-ROUTE_WIRES (output), ROUTE_ARGS (detailed_route options), ROUTE_LEFS,
-ROUTE_THREADS, ROUTE_LAYERS (bottom and top routing layer).
-"""
+# The kept wires are held as special wiring, so they are plain obstacles
+# and only windows with a changed net do any work. Nets whose wires run over
+# a new cell (ROUTE_CELLS, within ROUTE_MARGIN um, on ROUTE_NEAR_LAYERS) are
+# kept as ordinary nets or routed again (ROUTE_NEIGHBOURS).
+# Environment: ROUTE_DEF, ROUTE_GUIDES, ROUTE_NETS, ROUTE_WIRES, ROUTE_ARGS,
+# ROUTE_LEFS, ROUTE_THREADS, ROUTE_LAYERS.
 
 import os
 import sys
