@@ -185,11 +185,12 @@ matches nothing, an illegal macro or an unconnected supply), `signoff run
 lock,design,bench` with both patches applied and `--early` on the patched
 synthesis. Coverage and mutants of the patched RTL, the ECO stage and
 everything after it run only in `make signoff`.
-`.ci/run` installs what it needs and runs it. It passed in 885 s from a clean
-clone of commit 58c6776 with an empty HOME, while r20's placement and clock
-tree shared the machine, in 1,518 s from a clean clone of commit 0af23ba
-while the release run of r20 shared it, and in 974 s from a clean clone of
-commit 31eeafa with the machine to itself.
+`.ci/run` installs what it needs and runs it. With the ECO level it passed
+in 1,503 s from a clean clone of commit b358ed6 with an empty HOME and the
+machine to itself, above the aim of 20 minutes: the patched synthesis and the
+ECO level's bench and early runs add about seven minutes to release 1.1's
+974 s (commit 31eeafa). The commits after b358ed6 change documents and
+comments only.
 
 | Command | What it does |
 |---|---|
