@@ -711,6 +711,16 @@ proc splice_wires { path } {
   return $names
 }
 
+# Route the design in this session with the flow's router settings
+proc route_in_session {} {
+  global_connect
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+    -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
+  if { ![design_is_routed] } {
+    utl::error FLW 1112 "ECO: the design has unrouted nets"
+  }
+}
+
 # Route the changed nets over the kept wires
 # The router keeps every net that has wires for its first three passes and
 # may then move one next to a violation.
@@ -729,12 +739,7 @@ proc route_in_place {} {
     incr count
   }
   note "changed nets $count, routed over the kept wires"
-  global_connect
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-    -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
-  if { ![design_is_routed] } {
-    utl::error FLW 1112 "ECO: the design has unrouted nets"
-  }
+  route_in_session
 }
 
 # Route every net again from its global route
@@ -751,12 +756,7 @@ proc route_from_guides {} {
     }
   }
   note "nets routed again $count, every signal net"
-  global_connect
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-    -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
-  if { ![design_is_routed] } {
-    utl::error FLW 1112 "ECO: the design has unrouted nets"
-  }
+  route_in_session
 }
 
 # Route the changed nets in a scratch session and splice them back
