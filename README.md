@@ -189,8 +189,9 @@ everything after it run only in `make signoff`.
 in 1,503 s from a clean clone of commit b358ed6 with an empty HOME and the
 machine to itself, above the aim of 20 minutes: the patched synthesis and the
 ECO level's bench and early runs add about seven minutes to release 1.1's
-974 s (commit 31eeafa). The commits after b358ed6 change documents and
-comments only.
+974 s (commit 31eeafa). The commits after b358ed6 change documents,
+comments and one shared procedure in `eco/eco.tcl` that runs the same
+commands.
 
 | Command | What it does |
 |---|---|
