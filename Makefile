@@ -191,13 +191,22 @@ eco-synth: eco-src
 # It starts only from a base that this build has just signed off. ECO_ROUTE
 # picks the route: guides (every net from its global route, the default,
 # because neither incremental route converged in the trials), scratch (the
-# changed nets alone beside the kept wires) or inplace (over the kept wires).
+# changed nets alone beside the kept wires), inplace (over the kept wires) or
+# none (a trial that stops before the route with the placed ECO).
 ECO_RESULTS = $(WORK)/results/asap7/spinebill_rast/eco1
 ECO_LOGS    = $(WORK)/logs/asap7/spinebill_rast/eco1
 ECO_THREADS = 14
 ECO_ORFS    = $(ORFS) FLOW_VARIANT=eco1
 ECO_RUN    ?= local
 ECO_ROUTE  ?= guides
+
+# New cells are spread to this density and padded by one site each side,
+# to keep them out of the rows that the base already fills.
+ECO_DENSITY ?= 0.70
+ECO_PADDING ?= 1
+
+# A base net with this many new loads feeds them through a new buffer.
+ECO_TAP_LOADS ?= 8
 
 eco: eco-synth
 	python3 -c "import json, sys; verdict = json.load(open('$(SIGNOFF_OUT)/report.json'))['verdict']; \
@@ -214,6 +223,7 @@ eco: eco-synth
 	grep -v "changed u_" $(ECO_LOGS)/eco_diff.log
 	ECO_PATCH=$(abspath $(ECO_DIR)/patch.txt) ECO_RECORD=$(abspath $(ECO_DIR)/record.txt) \
 	  ECO_CHAINS_IN=$(abspath $(RESULTS)/scan_chains.txt) ECO_SCRIPTS=$(abspath eco) ECO_ROUTE=$(ECO_ROUTE) \
+	  ECO_DENSITY=$(ECO_DENSITY) ECO_PADDING=$(ECO_PADDING) ECO_TAP_LOADS=$(ECO_TAP_LOADS) \
 	  $(ECO_ORFS) NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=eco/eco.tcl RUN_LOG_NAME_STEM=5_eco
 	cp $(ECO_RESULTS)/5_0_base.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ECO_ORFS) NUM_CORES=$(FINISH_THREADS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report

@@ -192,6 +192,38 @@ foreach line $patch {
   }
 }
 note "changed endpoints $changed_ends"
+
+# Feed many new loads of a base net through a buffer of their own
+# A register's output net in the layout is the one ahead of the base's
+# buffer tree, and the design repair cannot buffer a net whose base loads
+# are held by dont_touch (RSZ-3006).
+set tap_count 0
+foreach net [$block getNets] {
+  if { [$net getSigType] != "SIGNAL" || [string match eco1_* [$net getName]] } {
+    continue
+  }
+  set loads {}
+  foreach term [$net getITerms] {
+    if { ![$term isOutputSignal] && ![info exists base_name([[$term getInst] getName])] } {
+      lappend loads $term
+    }
+  }
+  if { [llength $loads] < $::env(ECO_TAP_LOADS) } {
+    continue
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_SL] "eco1_tap_[incr tap_count]"]
+  set tap [odb::dbNet_create $block "eco1_tap_net_$tap_count"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $tap
+  foreach term $loads {
+    $term disconnect
+    $term connect $tap
+  }
+  lappend new_insts $buffer
+  touch $net
+  touch $tap
+  note "tap [$net getName] [llength $loads] new loads"
+}
 note "new cells [llength $new_insts], of which flops [llength $new_flops]"
 
 # Sweep the logic that no longer drives anything
@@ -336,6 +368,38 @@ foreach inst $new_insts {
   }
 }
 
+# Spread the new cells over free sites with the base locked
+# Cells of one cone share their neighbours' centre, and the legalizer alone
+# packs them into a blob of full rows that the router cannot finish. The
+# global placer moves only unlocked cells and counts the locked ones' area.
+proc new_cell_names {} {
+  set names {}
+  foreach inst $::new_insts {
+    lappend names [$inst getName]
+  }
+  return $names
+}
+
+proc lock_base {} {
+  global block base_name
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { [info exists base_name([$inst getName])] && [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+
+set locked [lock_base]
+global_placement -skip_initial_place -density $::env(ECO_DENSITY) \
+  -pad_left $::env(ECO_PADDING) -pad_right $::env(ECO_PADDING)
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+stage_time spread
+
 # Read the base's scan chains
 set chains [dict create]
 set input [open $::env(ECO_CHAINS_IN)]
@@ -458,11 +522,10 @@ close $output
 # move.
 proc legalize {} {
   global block base_name
-  set locked {}
+  set locked [lock_base]
   foreach inst [$block getInsts] {
-    if { [info exists base_name([$inst getName])] && [$inst getPlacementStatus] == "PLACED" } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+    if { ![info exists base_name([$inst getName])] } {
+      dpl::set_padding_inst $inst $::env(ECO_PADDING) $::env(ECO_PADDING)
     }
   }
   detailed_placement
@@ -602,10 +665,26 @@ proc repair_eco { ends setup_margin hold_margin leaf_margin } {
   set_false_path -setup -hold -to $others
   note "repair on [llength $ends] endpoints, [llength $others] held"
 
+  # Repair slew, capacitance and fanout of the new nets
+  # The base's nets are clean, and its cells are held. Placement parasitics
+  # serve here, because a net that the sweep shortened can lack a complete
+  # global route (RSZ-0074).
+  estimate_parasitics -placement
+  if { [catch { repair_design_helper } message] } {
+    note "design repair stopped: $message"
+  }
+  estimate_parasitics -global_routing
+
   # Repair setup, then hold with the scan hops inside one leaf at their own margin
   # Hold repair only inserts cells, and it stops on a base driver held by
   # dont_touch (RSZ-3009), so the hold is taken off for it.
-  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+  # Buffering stops on a base load held by dont_touch (RSZ-3006), so a
+  # second pass repairs without it.
+  if { [catch { repair_timing -setup -setup_margin $setup_margin -skip_last_gasp } message] } {
+    note "setup repair stopped: $message"
+    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffering
+  }
+  report_checks -path_delay max -to $ends -format full_clock_expanded -fields {fanout cap slew} -digits 1
   foreach inst $held {
     $inst setDoNotTouch 0
   }
@@ -641,6 +720,13 @@ clock_range repaired
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 stage_time repaired
+
+# Stop before the route for a trial of the placement
+if { $::env(ECO_ROUTE) == "none" } {
+  orfs_write_db $::env(RESULTS_DIR)/5_placed.odb
+  close $record
+  exit
+}
 
 # Nets to route again
 # Every net of a new cell and every net whose pins changed. Their wires are
