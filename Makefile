@@ -210,7 +210,8 @@ eco: eco-synth
 	ECO_BASE_ODB=$(FINAL_ODB) ECO_BASE_CELLS=$(ECO_DIR)/base_cells.txt \
 	  openroad -no_init -no_splash -exit eco/base_cells.tcl > $(ECO_LOGS)/base_cells.log
 	python3 eco/eco_diff.py $(RESULTS)/1_2_yosys.v $(ECO_SYNTH) $(ECO_DIR)/base_cells.txt \
-	  $(FLOW_HOME)/platforms/asap7/lef eco/changed_registers.txt $(ECO_DIR)/patch.txt > $(ECO_LOGS)/eco_diff.log
+	  $(FLOW_HOME)/platforms/asap7/lef eco/changed_registers.txt $(ECO_DIR)/patch.txt \
+	  $(FLOW_HOME)/platforms/asap7/lib/NLDM > $(ECO_LOGS)/eco_diff.log
 	grep -v "changed u_" $(ECO_LOGS)/eco_diff.log
 	ECO_PATCH=$(abspath $(ECO_DIR)/patch.txt) ECO_RECORD=$(abspath $(ECO_DIR)/record.txt) \
 	  ECO_CHAINS_IN=$(abspath $(RESULTS)/scan_chains.txt) ECO_SCRIPTS=$(abspath eco) ECO_ROUTE=$(ECO_ROUTE) \
