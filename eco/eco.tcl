@@ -666,12 +666,23 @@ proc repair_eco { ends setup_margin hold_margin leaf_margin } {
   note "repair on [llength $ends] endpoints, [llength $others] held"
 
   # Repair slew, capacitance and fanout of the new nets
-  # The base's nets are clean, and its cells are held. Placement parasitics
-  # serve here, because a net that the sweep shortened can lack a complete
-  # global route (RSZ-0074).
+  # Nets that a base cell drives are held too, because buffering one stops
+  # on its base loads (RSZ-3006). Placement parasitics serve here, because a
+  # net that the sweep shortened can lack a complete global route (RSZ-0074).
+  set held_nets {}
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if { $driver != "NULL" && [info exists base_name([[$driver getInst] getName])] && ![$net isDoNotTouch] } {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
   estimate_parasitics -placement
   if { [catch { repair_design_helper } message] } {
     note "design repair stopped: $message"
+  }
+  foreach net $held_nets {
+    $net setDoNotTouch 0
   }
   estimate_parasitics -global_routing
 
