@@ -198,7 +198,11 @@ ECO_LOGS    = $(WORK)/logs/asap7/spinebill_rast/eco1
 ECO_THREADS = 14
 ECO_ORFS    = $(ORFS) FLOW_VARIANT=eco1
 ECO_RUN    ?= local
-ECO_ROUTE  ?= guides
+ECO_ROUTE  ?= scratch
+
+# A scratch route that still has violations after this many passes gives
+# way to a route of every net from the guides.
+ECO_SCRATCH_ITERATIONS ?= 20
 
 # New cells are spread to this density and padded by one site each side,
 # to keep them out of the rows that the base already fills.
@@ -225,6 +229,7 @@ eco: eco-synth
 	ECO_PATCH=$(abspath $(ECO_DIR)/patch.txt) ECO_RECORD=$(abspath $(ECO_DIR)/record.txt) \
 	  ECO_CHAINS_IN=$(abspath $(RESULTS)/scan_chains.txt) ECO_SCRIPTS=$(abspath eco) ECO_ROUTE=$(ECO_ROUTE) \
 	  ECO_DENSITY=$(ECO_DENSITY) ECO_PADDING=$(ECO_PADDING) ECO_TAP_LOADS=$(ECO_TAP_LOADS) \
+	  ECO_SCRATCH_ITERATIONS=$(ECO_SCRATCH_ITERATIONS) \
 	  $(ECO_ORFS) NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=eco/eco.tcl RUN_LOG_NAME_STEM=5_eco
 	cp $(ECO_RESULTS)/5_0_base.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ECO_ORFS) NUM_CORES=$(FINISH_THREADS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report

@@ -816,6 +816,7 @@ proc route_in_session {} {
   if { ![design_is_routed] } {
     utl::error FLW 1112 "ECO: the design has unrouted nets"
   }
+  note "route violations [route_violations]"
 }
 
 # Route the changed nets over the kept wires
@@ -907,7 +908,8 @@ proc route_eco {} {
   set ::env(ROUTE_LEFS) [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
   set ::env(ROUTE_THREADS) $::env(NUM_CORES)
   set ::env(ROUTE_LAYERS) "$::env(MIN_ROUTING_LAYER) $::env(MAX_ROUTING_LAYER)"
-  set ::env(ROUTE_ARGS) "-output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -droute_end_iter 64 -verbose 1"
+  file delete $::env(REPORTS_DIR)/5_route_drc_eco.rpt
+  set ::env(ROUTE_ARGS) "-output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -droute_end_iter $::env(ECO_SCRATCH_ITERATIONS) -verbose 1"
   set status [catch { exec openroad -python -no_init -no_splash -threads $::env(NUM_CORES) \
                         $::env(ECO_SCRIPTS)/route_changed.py >@stdout 2>@stderr } message]
   if { $status } {
@@ -918,6 +920,30 @@ proc route_eco {} {
   foreach name $spliced {
     puts $::record "rerouted $name"
   }
+
+  # Route every net from the guides if the held wires leave violations
+  set left [route_violations]
+  note "scratch route violations $left"
+  if { $left > 0 } {
+    route_from_guides
+  }
+}
+
+# Violations in the router's final report
+proc route_violations {} {
+  set path $::env(REPORTS_DIR)/5_route_drc_eco.rpt
+  if { ![file exists $path] } {
+    utl::error FLW 1119 "ECO: the router wrote no report $path"
+  }
+  set count 0
+  set input [open $path]
+  while { [gets $input line] >= 0 } {
+    if { [string match "violation type:*" $line] } {
+      incr count
+    }
+  }
+  close $input
+  return $count
 }
 route_eco
 stage_time routed
