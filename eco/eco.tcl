@@ -643,7 +643,7 @@ proc eco_endpoints {} {
   return $ends
 }
 
-proc repair_eco { ends setup_margin hold_margin leaf_margin } {
+proc repair_eco { ends setup_margin hold_margin leaf_margin design } {
   global block base_name
   set others {}
   set keep [dict create]
@@ -677,14 +677,16 @@ proc repair_eco { ends setup_margin hold_margin leaf_margin } {
       lappend held_nets $net
     }
   }
-  estimate_parasitics -placement
-  if { [catch { repair_design_helper } message] } {
-    note "design repair stopped: $message"
+  if { $design } {
+    estimate_parasitics -placement
+    if { [catch { repair_design_helper } message] } {
+      note "design repair stopped: $message"
+    }
+    estimate_parasitics -global_routing
   }
   foreach net $held_nets {
     $net setDoNotTouch 0
   }
-  estimate_parasitics -global_routing
 
   # Repair setup, then hold with the scan hops inside one leaf at their own margin
   # Hold repair only inserts cells, and it stops on a base driver held by
@@ -723,7 +725,7 @@ proc repair_eco { ends setup_margin hold_margin leaf_margin } {
 source $::env(FLOW_DIR)/hold_repair.tcl
 set ends [eco_endpoints]
 global_route -start_incremental
-repair_eco $ends 0 $::env(HOLD_MARGIN) $::env(LEAF_HOLD_MARGIN)
+repair_eco $ends 0 $::env(HOLD_MARGIN) $::env(LEAF_HOLD_MARGIN) 1
 legalize
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_repair.rpt
 estimate_parasitics -global_routing
@@ -961,6 +963,7 @@ proc extracted_misses {} {
   if { $status } {
     utl::error FLW 1117 "ECO: the extraction check failed: $output"
   }
+  set ::extracted_spef $::env(RESULTS_DIR)/5_route_check.spef
   set misses {}
   set worst 0
   foreach line [split $output "\n"] {
@@ -995,8 +998,13 @@ for { set round 1 } { $round <= 2 } { incr round } {
     set base_name([$inst getName]) 1
   }
   array unset touched
+
+  # Repair on the extraction's parasitics, which show the misses
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $extracted_spef
+  }
   global_route -start_incremental
-  repair_eco $misses 0 $::env(ECO_HOLD_MARGIN) $::env(ECO_HOLD_MARGIN)
+  repair_eco $misses 0 $::env(ECO_HOLD_MARGIN) $::env(ECO_HOLD_MARGIN) 0
   legalize
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_round.rpt
   set ::env(ECO_ROUTE) scratch
@@ -1006,6 +1014,7 @@ for { set round 1 } { $round <= 2 } { incr round } {
 if { [llength $misses] > 0 } {
   note "misses left after two rounds: [llength $misses]"
 }
+file delete $extracted_spef
 
 # Fill the rows again
 filler_placement $::env(FILL_CELLS)

@@ -15,7 +15,6 @@ write_spef $spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
-file delete $spef
 
 # List the endpoints below the margins
 foreach kind {max min} {

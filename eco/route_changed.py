@@ -139,6 +139,7 @@ held = 0
 shapes = 0
 neighbours = {}
 rerouted_neighbours = 0
+held_clocks = 0
 for net in block.getNets():
     if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
         continue
@@ -170,6 +171,10 @@ for net in block.getNets():
                 boxes.append((shape.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
             if not close and layer in low_layers:
                 close = over_new_cell(box.xMin(), box.yMin(), box.xMax(), box.yMax())
+    # Clock nets stay held, since a new route moves the arrival at every sink
+    if close and net.getSigType() == "CLOCK":
+        close = False
+        held_clocks += 1
     if close and os.environ["ROUTE_NEIGHBOURS"] == "route":
         odb.dbWire_destroy(wire)
         changed.add(net.getName())
@@ -196,7 +201,8 @@ if missing:
     say(f"FAIL, {len(missing)} changed nets are not in the DEF, first {missing[0]}")
     sys.exit(1)
 say(f"{held} nets held as {shapes} special shapes, {len(neighbours)} kept with their wires "
-    f"and {rerouted_neighbours} taken off over new cells, {len(changed)} to route, "
+    f"and {rerouted_neighbours} taken off over new cells, {held_clocks} clock nets over new cells held, "
+    f"{len(changed)} to route, "
     f"{time.time() - start:.0f} s")
 
 # Route the changed nets on their global routes
