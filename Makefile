@@ -209,8 +209,9 @@ ECO_SCRATCH_ITERATIONS ?= 20
 ECO_DENSITY ?= 0.70
 ECO_PADDING ?= 1
 
-# A base net with this many new loads feeds them through a new buffer.
-ECO_TAP_LOADS ?= 8
+# A base net with this many new loads feeds them through a new buffer, so
+# that the base path sees one pin in place of their wires.
+ECO_TAP_LOADS ?= 2
 
 eco: eco-synth
 	python3 -c "import json, sys; verdict = json.load(open('$(SIGNOFF_OUT)/report.json'))['verdict']; \

@@ -537,9 +537,11 @@ proc legalize {} {
 legalize
 stage_time placed
 
-# Route the changed nets globally and estimate every net from the guides
+# Route the changed nets globally and estimate every net from its placement
+# The routed base's nets have no global routes in this session, so an
+# estimate from the global routes gives them no wire at all.
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 
 # Report the clock arrival of the new flops against the base's range
 # The clock arrival helper is the one that the functional constraints read.
@@ -678,11 +680,9 @@ proc repair_eco { ends setup_margin hold_margin leaf_margin design } {
     }
   }
   if { $design } {
-    estimate_parasitics -placement
     if { [catch { repair_design_helper } message] } {
       note "design repair stopped: $message"
     }
-    estimate_parasitics -global_routing
   }
   foreach net $held_nets {
     $net setDoNotTouch 0
@@ -728,7 +728,7 @@ global_route -start_incremental
 repair_eco $ends 0 $::env(HOLD_MARGIN) $::env(LEAF_HOLD_MARGIN) 1
 legalize
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_repair.rpt
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 clock_range repaired
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -900,7 +900,7 @@ proc route_eco {} {
   set ::env(ROUTE_CELLS) $scratch/cells.txt
   set ::env(ROUTE_MARGIN) 0.5
   set ::env(ROUTE_NEAR_LAYERS) "M1 M2 M3"
-  set ::env(ROUTE_NEIGHBOURS) route
+  set ::env(ROUTE_NEIGHBOURS) keep
   write_def $scratch/in.def
   write_guides $scratch/in.guide
   set ::env(ROUTE_DEF) $scratch/in.def
@@ -973,7 +973,7 @@ proc extracted_misses {} {
       if { $found == "NULL" } {
         set found [get_ports $pin]
       }
-      lappend misses $found
+      lappend misses [list $found $kind $slack]
     } elseif { [regexp {^check: worst (\S+) (\S+)} $line -> kind slack] } {
       note "extracted worst $kind $slack ps"
       incr worst
@@ -999,12 +999,22 @@ for { set round 1 } { $round <= 2 } { incr round } {
   }
   array unset touched
 
-  # Repair on the extraction's parasitics, which show the misses
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $extracted_spef
-  }
+  # Repair each hold miss to the margin plus the session's excess over the extraction
+  # The session's parasitics are estimates, and a repair on the extraction's
+  # own parasitics in this session stops (EST-0104). A setup miss on a base
+  # path has no cell that the repair may change, so it is only noted.
   global_route -start_incremental
-  repair_eco $misses 0 $::env(ECO_HOLD_MARGIN) $::env(ECO_HOLD_MARGIN) 0
+  foreach miss $misses {
+    lassign $miss pin kind extracted
+    if { $kind != "min" } {
+      note "setup miss left to sign-off: [get_full_name $pin] $extracted ps"
+      continue
+    }
+    set session [expr { [[lindex [find_timing_paths -to $pin -path_delay min] 0] slack] * 1e12 }]
+    set margin [expr { $::env(ECO_HOLD_MARGIN) + max(0.0, $session - $extracted) }]
+    note [format "hold repair %s to %.1f ps (session %.1f, extracted %.1f)" [get_full_name $pin] $margin $session $extracted]
+    repair_eco [list $pin] 0 $margin $margin 0
+  }
   legalize
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_round.rpt
   set ::env(ECO_ROUTE) scratch
