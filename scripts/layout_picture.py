@@ -18,6 +18,8 @@ colors = {
     "u_dose_out": 0x800000,
     "u_csr": 0x9a6324,
     "u_event_counters": 0x469990,
+    "eco": 0xe6194b,
+    "base": 0xd8d8d8,
 }
 
 # Empty layout

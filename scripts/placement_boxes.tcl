@@ -6,6 +6,19 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set out [open $::env(BOXES) w]
 
+# Read the cells that an ECO added, if NEW_CELLS names its record
+set added {}
+if {[info exists ::env(NEW_CELLS)]} {
+  set input [open $::env(NEW_CELLS)]
+  while {[gets $input line] >= 0} {
+    set fields [split $line " "]
+    if {[lindex $fields 0] == "added"} {
+      dict set added [lindex $fields 1] 1
+    }
+  }
+  close $input
+}
+
 # Write the die, then one line per instance, to BOXES
 set die [$block getDieArea]
 puts $out [format "die,%.3f,%.3f,%.3f,%.3f" [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
@@ -19,6 +32,10 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$master isBlock]} {
     set unit macro
+  } elseif {[dict exists $added $name]} {
+    set unit eco
+  } elseif {[dict size $added] > 0} {
+    set unit base
   } elseif {[regexp {^(u_[a-z_0-9]+)/} $name -> top]} {
     set unit $top
   } else {
