@@ -230,7 +230,7 @@ eco: eco-synth
 	ECO_PATCH=$(abspath $(ECO_DIR)/patch.txt) ECO_RECORD=$(abspath $(ECO_DIR)/record.txt) \
 	  ECO_CHAINS_IN=$(abspath $(RESULTS)/scan_chains.txt) ECO_SCRIPTS=$(abspath eco) ECO_ROUTE=$(ECO_ROUTE) \
 	  ECO_DENSITY=$(ECO_DENSITY) ECO_PADDING=$(ECO_PADDING) ECO_TAP_LOADS=$(ECO_TAP_LOADS) \
-	  ECO_SCRATCH_ITERATIONS=$(ECO_SCRATCH_ITERATIONS) \
+	  ECO_SCRATCH_ITERATIONS=$(ECO_SCRATCH_ITERATIONS) ECO_SHIFT_SDC=$(abspath constraints/shift.sdc) \
 	  $(ECO_ORFS) NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=eco/eco.tcl RUN_LOG_NAME_STEM=5_eco
 	cp $(ECO_RESULTS)/5_0_base.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ECO_ORFS) NUM_CORES=$(FINISH_THREADS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report

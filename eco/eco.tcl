@@ -50,7 +50,8 @@ proc touch { net } {
   }
 }
 
-# Net of an input port, after its input buffer
+# Net of an input port, after its input buffer or hold cell
+# Sign-off wants a buffer between a port and any logic.
 proc port_net { name } {
   global block
   set bterm [$block findBTerm $name]
@@ -61,7 +62,7 @@ proc port_net { name } {
   set loads [$net getITerms]
   if { [llength $loads] == 1 } {
     set inst [[lindex $loads 0] getInst]
-    if { [string match BUF* [[$inst getMaster] getName]] } {
+    if { [string match BUF* [[$inst getMaster] getName]] || [string match HB* [[$inst getMaster] getName]] } {
       set output [$inst findITerm Y]
       return [$output getNet]
     }
@@ -679,8 +680,10 @@ proc repair_eco { ends setup_margin hold_margin leaf_margin design } {
       lappend held_nets $net
     }
   }
+  # The margins cover the placement estimate's shortfall against the
+  # extraction, which left a 32-load decode 4 ps over the slew limit.
   if { $design } {
-    if { [catch { repair_design_helper } message] } {
+    if { [catch { repair_design -slew_margin 20 -cap_margin 20 -verbose } message] } {
       note "design repair stopped: $message"
     }
   }
@@ -957,29 +960,36 @@ stage_time routed
 proc extracted_misses {} {
   set ::env(ECO_CHECK_ODB) 5_route_check.odb
   write_db $::env(RESULTS_DIR)/5_route_check.odb
-  set status [catch { exec openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit \
-                        $::env(ECO_SCRIPTS)/extracted_check.tcl 2>@stderr } output]
-  file delete $::env(RESULTS_DIR)/5_route_check.odb
-  if { $status } {
-    utl::error FLW 1117 "ECO: the extraction check failed: $output"
-  }
   set ::extracted_spef $::env(RESULTS_DIR)/5_route_check.spef
+  file copy -force $::env(ECO_SHIFT_SDC) $::env(RESULTS_DIR)/5_route_check_shift.sdc
+  set output ""
+  foreach mode {func shift} {
+    set ::env(ECO_CHECK_MODE) $mode
+    set status [catch { exec openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit \
+                          $::env(ECO_SCRIPTS)/extracted_check.tcl 2>@stderr } mode_output]
+    if { $status } {
+      file delete $::env(RESULTS_DIR)/5_route_check.odb
+      utl::error FLW 1117 "ECO: the extraction check failed in $mode mode: $mode_output"
+    }
+    append output $mode_output "\n"
+  }
+  file delete $::env(RESULTS_DIR)/5_route_check.odb
   set misses {}
   set worst 0
   foreach line [split $output "\n"] {
-    if { [regexp {^check: miss (\S+) (\S+) (\S+)} $line -> kind pin slack] } {
-      note "extracted $kind $pin $slack"
+    if { [regexp {^check: miss (\S+) (\S+) (\S+) (\S+)} $line -> mode kind pin slack] } {
+      note "extracted $mode $kind $pin $slack"
       set found [sta::find_pin $pin]
       if { $found == "NULL" } {
         set found [get_ports $pin]
       }
       lappend misses [list $found $kind $slack]
-    } elseif { [regexp {^check: worst (\S+) (\S+)} $line -> kind slack] } {
-      note "extracted worst $kind $slack ps"
+    } elseif { [regexp {^check: worst (\S+) (\S+) (\S+)} $line -> mode kind slack] } {
+      note "extracted worst $mode $kind $slack ps"
       incr worst
     }
   }
-  if { $worst != 2 } {
+  if { $worst != 4 } {
     utl::error FLW 1118 "ECO: the extraction check gave no worst slack: $output"
   }
   return $misses

@@ -4,14 +4,19 @@
 # This runs in a session of its own, because extraction re-orders every
 # net's wires and drops the router's patches, which must not reach the
 # database that is routed or written.
+# Scan shift is checked on the project's own constraints, as sign-off does,
+# on the parasitics that the functional run extracted.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(ECO_CHECK_ODB) 5_0_base.sdc
+set mode $::env(ECO_CHECK_MODE)
+load_design $::env(ECO_CHECK_ODB) [expr { $mode == "func" ? "5_0_base.sdc" : "5_route_check_shift.sdc" }]
 
 # Extract both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(RESULTS_DIR)/5_route_check.spef
-write_spef $spef
+if { $mode == "func" } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+}
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
@@ -24,7 +29,7 @@ foreach kind {max min} {
     set pin [$path_end pin]
     set term [sta::sta_to_db_pin $pin]
     set name [expr { $term == "NULL" ? [get_full_name $pin] : "[[$term getInst] getName]/[[$term getMTerm] getName]" }]
-    puts [format "check: miss %s %s %.1f" $kind $name [expr { [$path_end slack] * 1e12 }]]
+    puts [format "check: miss %s %s %s %.1f" $mode $kind $name [expr { [$path_end slack] * 1e12 }]]
   }
-  puts [format "check: worst %s %.1f" $kind [expr { [sta::worst_slack_cmd $kind] * 1e12 }]]
+  puts [format "check: worst %s %s %.1f" $mode $kind [expr { [sta::worst_slack_cmd $kind] * 1e12 }]]
 }

@@ -14,7 +14,7 @@ gds = "build/spinebill_rast/results/asap7/spinebill_rast/eco1/6_final.gds"
 [frozen]
 start = "build/spinebill_rast/results/asap7/spinebill_rast/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "cells that the release 1.2 ECO added, removed or resized: the patched cones, their dead gates, new flops, repair buffers and the fill in the rows they touched"
+reason = "start cells that the release 1.2 ECO removed as dead gates of the patched cones, and its new flip-flops, which join the clock tree"
 
 [[mode]]
 name = "func"
