@@ -727,6 +727,10 @@ proc repair_eco { ends setup_margin hold_margin leaf_margin design } {
 # its correction of cfg_clk's late arrival at the fast corner.
 source $::env(FLOW_DIR)/hold_repair.tcl
 set ends [eco_endpoints]
+set reached [dict create]
+foreach pin $ends {
+  dict set reached [get_full_name $pin] 1
+}
 global_route -start_incremental
 repair_eco $ends 0 $::env(HOLD_MARGIN) $::env(LEAF_HOLD_MARGIN) 1
 legalize
@@ -963,10 +967,18 @@ proc extracted_misses {} {
   set ::extracted_spef $::env(RESULTS_DIR)/5_route_check.spef
   file copy -force $::env(ECO_SHIFT_SDC) $::env(RESULTS_DIR)/5_route_check_shift.sdc
   set output ""
-  foreach mode {func shift} {
+  set corners $::env(CORNERS)
+
+  # Check shift one corner a session
+  # Its constraints have no correction of the divided clock's arrival, which
+  # a session with both corners gives the slow corner's latency at the fast
+  # one too, so a shared session shows hold misses that sign-off does not.
+  foreach { mode mode_corners } [list func $corners shift slow shift fast] {
     set ::env(ECO_CHECK_MODE) $mode
+    set ::env(CORNERS) $mode_corners
     set status [catch { exec openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit \
                           $::env(ECO_SCRIPTS)/extracted_check.tcl 2>@stderr } mode_output]
+    set ::env(CORNERS) $corners
     if { $status } {
       file delete $::env(RESULTS_DIR)/5_route_check.odb
       utl::error FLW 1117 "ECO: the extraction check failed in $mode mode: $mode_output"
@@ -989,7 +1001,7 @@ proc extracted_misses {} {
       incr worst
     }
   }
-  if { $worst != 4 } {
+  if { $worst != 6 } {
     utl::error FLW 1118 "ECO: the extraction check gave no worst slack: $output"
   }
   return $misses
@@ -1018,6 +1030,10 @@ for { set round 1 } { $round <= 2 } { incr round } {
     lassign $miss pin kind extracted
     if { $kind != "min" } {
       note "setup miss left to sign-off: [get_full_name $pin] $extracted ps"
+      continue
+    }
+    if { ![dict exists $reached [get_full_name $pin]] } {
+      note "hold miss outside the ECO's reach left to sign-off: [get_full_name $pin] $extracted ps"
       continue
     }
     set session [expr { [[lindex [find_timing_paths -to $pin -path_delay min] 0] slack] * 1e12 }]

@@ -10,6 +10,16 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set mode $::env(ECO_CHECK_MODE)
 load_design $::env(ECO_CHECK_ODB) [expr { $mode == "func" ? "5_0_base.sdc" : "5_route_check_shift.sdc" }]
 
+# Give shift the built tree and the derates that the flow's final constraints carry
+if { $mode == "shift" } {
+  set_propagated_clock [all_clocks]
+  set_timing_derate -early 0.95
+  set_timing_derate -late 1.05
+  set sram_cells [get_lib_cells {fakeram*/* fakeregfile*/*}]
+  set_timing_derate -cell_delay -early 0.90 $sram_cells
+  set_timing_derate -cell_delay -late 1.10 $sram_cells
+}
+
 # Extract both corners
 set spef $::env(RESULTS_DIR)/5_route_check.spef
 if { $mode == "func" } {
