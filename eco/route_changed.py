@@ -34,6 +34,7 @@ def def_wiring(path, names, widths):
             continue
         steps = []
         shapes = set()
+        rects = []
         i = 0
         layer = None
         last = None
@@ -81,6 +82,7 @@ def def_wiring(path, names, widths):
                 values = [int(value) for value in tokens[i + 2:i + 6]]
                 steps.append(["rect"] + [str(value) for value in values])
                 shapes.add((layer, last[0] + values[0], last[1] + values[1], last[0] + values[2], last[1] + values[3]))
+                rects.append((layer, last[0] + values[0], last[1] + values[1], last[0] + values[2], last[1] + values[3]))
                 i += 7
                 continue
             if token in ("+", "USE", "SIGNAL", "CLOCK", "SOURCE", "TIMING", "NETLIST", "DIST", "USER",
@@ -93,7 +95,7 @@ def def_wiring(path, names, widths):
                 i += 1
                 continue
             i += 1
-        result[name] = (steps, shapes)
+        result[name] = (steps, shapes, rects)
     return result
 
 
@@ -137,6 +139,7 @@ def over_new_cell(x1, y1, x2, y2):
 # Hold every other routed signal net as special wiring
 held = 0
 shapes = 0
+held_names = set()
 neighbours = {}
 rerouted_neighbours = 0
 held_clocks = 0
@@ -183,6 +186,7 @@ for net in block.getNets():
     if close:
         neighbours[net.getName()] = None
         continue
+    held_names.add(net.getName())
     swire = odb.dbSWire_create(net, "ROUTED")
     for item in boxes:
         if len(item) == 3:
@@ -195,12 +199,24 @@ for net in block.getNets():
     held += 1
 widths = {layer.getName(): layer.getWidth() for layer in tech.getDB().getTech().getLayers()
           if layer.getType() == "ROUTING"}
+
+# Hold the router's patches too
+# The wire path iterator leaves out the patch rectangles of the base's route,
+# so they come from the DEF. Without them the router routed over them (shorts
+# and corner spacing at sign-off).
+patches = 0
+for name, (_, _, rects) in def_wiring(os.environ["ROUTE_DEF"], held_names, widths).items():
+    swire = block.findNet(name).getSWires()[0]
+    for layer, x1, y1, x2, y2 in rects:
+        odb.dbSBox_create(swire, tech.getDB().getTech().findLayer(layer), x1, y1, x2, y2, "NONE")
+        patches += 1
+shapes += patches
 before = def_wiring(os.environ["ROUTE_DEF"], set(neighbours), widths)
 missing = [name for name in changed if block.findNet(name) is None]
 if missing:
     say(f"FAIL, {len(missing)} changed nets are not in the DEF, first {missing[0]}")
     sys.exit(1)
-say(f"{held} nets held as {shapes} special shapes, {len(neighbours)} kept with their wires "
+say(f"{held} nets held as {shapes} special shapes ({patches} patches), {len(neighbours)} kept with their wires "
     f"and {rerouted_neighbours} taken off over new cells, {held_clocks} clock nets over new cells held, "
     f"{len(changed)} to route, "
     f"{time.time() - start:.0f} s")
@@ -225,7 +241,7 @@ if unrouted:
 moved = 0
 with open(os.environ["ROUTE_WIRES"], "w") as out:
     for name in sorted(changed) + sorted(neighbours):
-        steps, shapes = after[name]
+        steps, shapes, _ = after[name]
         if name in neighbours:
             if shapes == before[name][1]:
                 continue
