@@ -253,17 +253,20 @@ bench of ``signoff/spinebill_rast_eco1.toml``.
        and the only route that worked took every signal wire off, so the ECO
        would reroute nearly every net and take over an hour.
      - high
-     - The route was tried first with a small change on a routed base, then
-       three ways on the rebuilt base: the changed nets in a scratch session
-       with the other nets held as special wiring (with the nets over the
-       new cells kept or routed again), and over the kept wires. None
-       converged within the stage's time, so the ECO routes every net from
-       its global route, and the incremental targets are listed as missed.
-       r19's failure came from the extraction in its session, which had
+     - The route was tried with a small change on a routed base, then four
+       ways on r22's base, none of which converged within the stage's time.
+       The ECO now makes a functional patch (292 new cells in place of 951),
+       spreads the new cells with the base locked, and routes the changed
+       nets in a scratch session with the other nets held as special
+       wiring and the nets over new cells kept with their wires, which
+       converged on r24's base in five passes. A route of every net from
+       the guides stays as the fallback if violations are left. r19's
+       failure came from the extraction in its session, which had
        re-ordered every wire and dropped the router's patches; the ECO
        stage extracts only a copy, in a session of its own.
      - The route trials and the ECO stage's router lines, frozen figures and
-       stage time in the run record *Release 1.2 ECO*
+       stage time in the run records *Release 1.2 ECO* (r22) and *Release
+       1.2 ECO on r24*
    * - E2
      - A clean build rebuilds a release 1.1 layout that differs from r20, so
        the ECO could start from a base with less margin, and r20's views
@@ -301,9 +304,10 @@ bench of ``signoff/spinebill_rast_eco1.toml``.
        except list of the new cells alone fails on every swept gate.
      - medium
      - ``eco/frozen_except.py`` writes the one except list from the ECO
-       stage's record of added, removed, resized and moved cells.
+       stage's record: the start cells removed or moved and the new flops,
+       which are what the check flags (fill and new cells it ignores).
      - The ``frozen`` check of ``spinebill_rast_eco1`` and its figures in the
-       run record *Release 1.2 ECO*
+       run record *Release 1.2 ECO on r24*
 
 The bench cases of E3 and E4 pass on the patched RTL in both benches. The ECO
 database of release 1.2 did not finish within the session that built it, so

@@ -34,6 +34,7 @@ r20 58c6776    GDS, sign-off   32, ABC      +8.5     0        +5.8   0         0
 r21 37e9333    global route    32, ABC      +24.4    0        +9.9   0         n/a    n/a     214.3 x 133.9
 r22 4a6c548    GDS, sign-off   32, ABC      +13.0    0        +5.2   0         0      62,412  214.3 x 133.9
 r23 4e86535    detailed route  32, ABC      n/a      n/a      n/a    0         n/a    n/a     214.3 x 133.9
+r24 a221d45    GDS, sign-off   32, ABC      +16.5    0        +4.9   0         0      62,412  214.3 x 133.9
 === ========== =============== ============ ======== ======== ====== ========= ====== ======= ============
 
 From r06 on, the run is stitched for scan, the tree stage repairs hold, and
@@ -55,13 +56,16 @@ one ``make signoff`` of commit 4a6c548 from a clean clone, the rebuilt base
 of release 1.2, and its row gives that base. r22's ECO stage and
 ``spinebill_rast_eco1``'s sign-off ran later in the same tree at later
 commits, and r23, a clean ``make signoff`` meant to hold both, was stopped
-in detailed routing (record *Release 1.2 ECO*).
+in detailed routing (record *Release 1.2 ECO*). r24 is one ``make signoff``
+of commit a221d45 from a clean clone, a new base of release 1.2, and its row
+gives that base. Its ECO stages ran in the same tree at later commits
+(record *Release 1.2 ECO on r24*).
 
 Records, by title: *Trial synthesis and the choice of FILL_COLUMNS* (r01 to
 r03), *Placed timing of the trial netlist* (r04), *First clock tree* (r05),
 *Clock tree rework* (r06, r07), *First full pass* (r08), *Closure runs*
-(r09 to r11), *Hold repair and scan order* (r12 to r21) and *Release 1.2
-ECO* (r22, r23).
+(r09 to r11), *Hold repair and scan order* (r12 to r21), *Release 1.2
+ECO* (r22, r23) and *Release 1.2 ECO on r24* (r24).
 
 Verification runs on the RTL (bench, mutants, four-state run) are recorded in
 *Bench, mutants and the four-state run*, the scan shift simulation in *Scan
