@@ -20,28 +20,29 @@ between the two row buffers, AXI4-Lite registers (brown) in the north-west.
 
 **Release 1.2** (the die skip: die entry bit 113, `SKIPPED_JOBS` at 0x002C,
 `ID` revision 8'h02) is built as an ECO on release 1.1's routed database and
-is not marked: its ECO database did not finish within the session, so
-`spinebill_rast_eco1` has no sign-off verdict yet, and release 1.1 stays the
-signed-off release. The released RTL, benches and flow are unchanged.
-`eco/rtl.patch` and `eco/tb.patch` are applied to a copy, and `make eco`
-builds the ECO on the base that the same build has just signed off. Run r22
-is `make signoff` from a clean clone of commit 4a6c548, which rebuilt release
-1.1 and signed it off (`SIGNOFF PASS spinebill_rast: 29 passed`, own checks
-passed but the hold cell count). In the same tree, `make eco ECO_RUN=r22` at
-commit 5a8a567 built the ECO and routed every net from its global route,
-after four incremental route trials had not converged (run record *Release
-1.2 ECO*). Its detailed route was stopped in its sixth pass at 06:45, with 577
-violations left after the fifth, to leave the machine to the last CI run,
-so no sign-off of the ECO level followed.
+is not marked: `spinebill_rast_eco1` has no passing sign-off yet, so release
+1.1 stays the signed-off release. The released RTL, benches and flow are
+unchanged. `eco/rtl.patch` and `eco/tb.patch` are applied to a copy, and
+`make eco` builds the ECO on the base that the same build has just signed
+off. Run r24 is `make signoff` from a clean clone of commit a221d45, which
+rebuilt release 1.1 and signed it off (`SIGNOFF PASS spinebill_rast: 29
+passed`). Its ECO stages ran in the same tree at later commits, which change
+only the ECO scripts and recipes (run record *Release 1.2 ECO on r24*). The
+ECO now reuses released logic by function (292 new cells where the copied
+cones took 951), spreads the new cells, and routes the changed nets alone
+beside the held base wiring. Its third stage routed 709 nets (1.2%) and took
+1,613 s from the base to GDS, against half the base's detailed route (2,031
+s), and its sign-off failed on shift hold, slew, port buffers, the frozen
+except list, corner spacing and two shorts; the causes are fixed in the
+scripts, and ECO_STATUS_PLACEHOLDER
 On the patched RTL, `signoff run signoff/spinebill_rast_eco1.toml --only
 lock,design,bench` passes (in CI), and so does the four-state run.
 
 To build release 1.2, run `make signoff`: it rebuilds the base, signs it
 off, runs the ECO stage with its default route, signs off both levels and
 runs the own checks on both. The open items of release 1.2 are rows of
-`signoff/pending` and are listed under *Open items*. The repair round of the
-ECO stage after a miss on the extraction and the re-route branch of
-`flow/route_hold_eco.tcl` have never run.
+`signoff/pending` and are listed under *Open items*. The re-route branch of
+`flow/route_hold_eco.tcl` has never run.
 
 **Release 1.1** is run r20, one `make signoff` from a clean clone of commit
 58c6776. Sign-off ended with `SIGNOFF PASS spinebill_rast: 29 passed`. Of the
@@ -138,14 +139,15 @@ release 1.1 are the project's own (run record *Hold repair and scan order*):
 | `workload_power` | 57.03 mW in r20 (sign-off's power_mw) against below 57.0 mW. The removed hold cells saved 0.088 mW of combinational power, while 21 more balancing buffers added 0.063 mW of clock power and the longer scan hops 0.088 mW of sequential and switching power (run record Hold repair and scan order). |
 | `cell_reduction` | cells fell by 3,621 and cell area by 360.0 um2 from 1.0 to r20, against the 3,646 hold cells and 363.2 um2 removed. The 21 more balancing buffers of the tighter branch window take most of the 25 cells and 3.2 um2. |
 
-These items of release 1.2 are the ECO's own (run record *Release 1.2 ECO*):
+These items of release 1.2 are the ECO's own (run records *Release 1.2 ECO*
+and *Release 1.2 ECO on r24*):
 
 | Item | Figure and cause |
 |---|---|
-| `eco_signoff` | `spinebill_rast_eco1` has no sign-off verdict, own checks or hand-off views, and release 1.2 is not marked. r22's ECO stage started at 04:59 and its route of every net from the guides was stopped at 06:45 in its sixth pass, after five passes with 22,703, 3,837, 2,915, 892 and 577 violations (r22's base route reached 0 in its fifth), because four incremental route trials had taken the session's time. |
-| `eco_one_build` | The figures so far come from r22's base build (clean clone of 4a6c548) and its ECO stage at a later commit in the same tree, not from one clean `make signoff` of the final commit. r23, started for that, shared the machine with the route trials and was stopped in detailed routing. |
-| `eco_nets_rerouted` | Every signal net (61,339) is rerouted by the route from the guides, against at most 2%. No incremental route converged in four trials: the scratch route with the other wires held stopped at 642 and 622 violations (the nets over new cells kept or routed again), and the route over the kept wires stopped on base pins without an access point. The changed nets alone are 1,595 (2.5%), because synthesis rebuilt the register block's read multiplexer (702 of the 951 new cells). |
-| `eco_stage_time` | Over 90 minutes from reading the base into the detailed route, against half of r22's base detailed route (74 minutes, so 37), because the stage holds a full detailed route. |
+| `eco_signoff` | `spinebill_rast_eco1` has no passing sign-off, own checks or hand-off views, and release 1.2 is not marked. r24's third ECO stage (commit d1230ba) failed sign-off on shift hold (-12.5 ps at SS on the new read data paths), slew (0.3242 ns against 0.32 at a 32-load decode), port buffers (8 address ports whose one load is a hold cell), the frozen except list, corner spacing (8 markers on M2 and M3) and two shorts against held clock nets. The scripts now fix each cause, and the stages after them did not reach sign-off within the session. |
+| `eco_one_build` | The figures come from r24's base build (clean clone of a221d45) and its ECO stages at later commits in the same tree, not from one clean `make signoff` of the final commit. |
+| `eco_nets_rerouted` | Not confirmed. r24's third ECO stage routed 709 nets again (523 changed, 186 kept nets that the router moved), 1.2% of the design's, by the stage's own record. The frozen check's figure was not produced, because that sign-off was stopped once frozen had failed on its except list. |
+| `eco_stage_time` | Not confirmed. r24's third ECO stage took 1,613 s from reading the base to GDS, against half of r24's base detailed route (4,062 s, so 2,031 s), on a database that failed sign-off. The later stages add the shift check and can run the router twice. |
 
 The released bench's `test=backpressure` fails at seeds 2 and 3 (`STALL_BUFFER
 stays 0 although jobs waited for a row buffer`) on release 1.1's RTL as well
