@@ -919,8 +919,7 @@ proc route_eco {} {
   set ::env(ROUTE_LAYERS) "$::env(MIN_ROUTING_LAYER) $::env(MAX_ROUTING_LAYER)"
   file delete $::env(REPORTS_DIR)/5_route_drc_eco.rpt
   set ::env(ROUTE_ARGS) "-output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -droute_end_iter $::env(ECO_SCRATCH_ITERATIONS) -verbose 1"
-  set ::env(ROUTE_LOG) $scratch/route.log
-  set status [catch { exec openroad -python -no_init -no_splash -threads $::env(NUM_CORES) -log $scratch/route.log \
+  set status [catch { exec openroad -python -no_init -no_splash -threads $::env(NUM_CORES) \
                         $::env(ECO_SCRIPTS)/route_changed.py >@stdout 2>@stderr } message]
   if { $status } {
     utl::error FLW 1112 "ECO: the scratch route failed: $message"

@@ -5,10 +5,9 @@
 # a new cell (ROUTE_CELLS, within ROUTE_MARGIN um, on ROUTE_NEAR_LAYERS) are
 # kept as ordinary nets or routed again (ROUTE_NEIGHBOURS).
 # Environment: ROUTE_DEF, ROUTE_GUIDES, ROUTE_NETS, ROUTE_WIRES, ROUTE_ARGS,
-# ROUTE_LEFS, ROUTE_THREADS, ROUTE_LAYERS, ROUTE_LOG (this session's own log).
+# ROUTE_LEFS, ROUTE_THREADS, ROUTE_LAYERS.
 
 import os
-import re
 import sys
 import time
 from collections import defaultdict
@@ -227,28 +226,25 @@ design.evalTclString(f"set_thread_count {os.environ['ROUTE_THREADS']}")
 bottom, top = os.environ["ROUTE_LAYERS"].split()
 design.evalTclString(f"set_routing_layers -signal {bottom}-{top}")
 design.evalTclString(f"read_guides {os.environ['ROUTE_GUIDES']}")
-# Route again with a kept net's wires taken off when the router stops on
-# one of its pins without an access point (DRT-1231)
-for attempt in range(4):
+# Route the kept nets again too when the router stops on a pin without an
+# access point (DRT-1231)
+# The router computes access points only for the pins of the nets it routes
+# at the start, and the error does not name the pin to the session.
+for attempt in range(2):
     design.evalTclString(f"set ::route_status [catch {{detailed_route {os.environ['ROUTE_ARGS']}}} ::route_message]")
     if design.evalTclString("set ::route_status") == "0":
         break
     message = design.evalTclString("set ::route_message")
-    pins = re.findall(r"Pin (\S+) does not have access point", open(os.environ["ROUTE_LOG"]).read())
-    found = re.match(r"(.*)", pins[-1]) if pins and "DRT-1231" in message else None
-    if attempt == 3 or not found:
+    if attempt == 1 or "DRT-1231" not in message:
         say(f"FAIL, the router stopped: {message}")
         sys.exit(1)
-    inst_name, _, term_name = found.group(1).rpartition("/")
-    inst = block.findInst(inst_name)
-    net = inst.findITerm(term_name).getNet() if inst is not None else None
-    if net is None or net.getName() not in neighbours:
-        say(f"FAIL, the router stopped on a pin of no kept net: {message}")
-        sys.exit(1)
-    say(f"pin {found.group(1)} has no access point, routing {net.getName()} again")
-    del neighbours[net.getName()]
-    odb.dbWire_destroy(net.getWire())
-    changed.add(net.getName())
+    say(f"the router stopped on a pin without an access point, routing the {len(neighbours)} kept nets again")
+    for name in list(neighbours):
+        net = block.findNet(name)
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+        changed.add(name)
+    neighbours.clear()
 say(f"routed, {time.time() - start:.0f} s")
 
 # Write the wiring of every changed net, and of every kept net the router moved
