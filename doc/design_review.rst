@@ -309,8 +309,10 @@ bench of ``signoff/spinebill_rast_eco1.toml``.
      - The ``frozen`` check of ``spinebill_rast_eco1`` and its figures in the
        run record *Release 1.2 ECO on r24*
 
-The bench cases of E3 and E4 pass on the patched RTL in both benches. The ECO
-database of release 1.2 did not finish within the session that built it, so
-the clock tree, scan and scan shift checks of E4 on the ECO's netlist and the
-frozen check of E5 have not run yet, and E1's route is the fallback from the
-guides (run record *Release 1.2 ECO*).
+The bench cases of E3 and E4 pass on the patched RTL in both benches. No ECO
+database of release 1.2 has passed sign-off yet, so the clock tree, scan and
+scan shift checks of E4 on the ECO's netlist have not run, and the frozen
+check of E5 ran once, on r24's third ECO stage, where it failed on the old
+form of the except list (run record *Release 1.2 ECO on r24*). E1's route
+converged on r24's base, and the stages after the third stopped in it on a
+pin without an access point.

@@ -15,8 +15,8 @@ stages are those of release 1.1. It ended with
 ``SIGNOFF PASS spinebill_rast: 29 passed``. The base's detailed route took
 4,062 s (pin access 3:05, then passes with 20,062, 2,326, 1,432, 46, 5, 5
 and 0 violations), so the ECO stage's target is 2,031 s. The tree was moved
-to later commits before each ECO stage, which change only ``eco/`` and the
-ECO recipes of the Makefile. The base's figures stand beside the ECO's in
+to later commits before each ECO stage, which change no recipe or input of
+the base's stages. The base's figures stand beside the ECO's in
 the table at the end.
 
 The functional patch
@@ -191,8 +191,65 @@ Each has its cause and a fix in the ECO scripts:
   among its path shapes), so the scratch router routed over them. Held nets
   now take their patches from the DEF (101,297 of them).
 
-The fourth stage (commit 8aee31e) stopped in its route's third pass on
+The fourth stage (commit 8aee31e) held 101,297 patches, and its route
+stopped in the third pass (1,851 and 775 violations after the first two) on
 ``[ERROR DRT-1231] Pin u_transform/vertex_x\[42\]$_DFF_P_/SE does not have
 access point``, a scan enable net kept with its wires over a new cell. The
-fifth stage (commit cf0e3ee) routes such a net again with the changed nets
-and runs the router again, as sign-off's notes advise.
+router computes access points only for the pins of the nets that it routes
+from the start. The fifth stage (commit cf0e3ee) was to take that net off
+and route again, as sign-off's notes advise, but stopped on the same pin
+with no retry: in Python mode the session's log file holds only its first
+line, and the caught error is the bare code, so the pin could not be read.
+The sixth stage (commit d41909e) routes every kept net again after
+DRT-1231, the mode that converged in the first two stages.
+SIXTH_STAGE_PLACEHOLDER
+
+Base and ECO figures
+--------------------
+
+No ECO database of r24 has passed sign-off, so the before-and-after table
+holds the base and what the third stage's stopped sign-off and its own
+record gave. Blank cells were not measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r24 base (sign-off)
+     - r24 third ECO stage
+   * - Placed cells
+     - 62,667
+     - 62,667 + 315 - 34, fill aside (stage record)
+   * - Cell area (um2)
+     - 9,142.9
+     -
+   * - Setup, func, SS / TT / FF (ps)
+     - +16.5 / +193.5 / +242.4
+     - met at each (sign-off), +6.4 worst on the extraction check
+   * - Hold, func, SS / TT / FF (ps)
+     - +19.7 / +13.8 / +4.9
+     - met at each (sign-off), +4.8 worst on the extraction check
+   * - Setup, shift, SS (ps)
+     - +5,513.0
+     - met (sign-off)
+   * - Hold, shift, SS / TT / FF (ps)
+     - +16.9 / +10.7 / +3.7
+     - -12.5 / -9.8 / -11.2 (sign-off)
+   * - Power, workload (mW)
+     - 57.02
+     -
+   * - IR drop (%)
+     - 2.39
+     - passed (sign-off)
+   * - Wire length (um)
+     - 352,680
+     -
+   * - Nets routed again
+     - none
+     - 709 (stage record)
+   * - Stage time (s)
+     - 4,062 in detailed route
+     - 1,613 from the base to GDS
+
+Insertion delay, skew and the hold cell count were not measured on an ECO
+database, because the own checks were to follow its sign-off.

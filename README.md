@@ -34,7 +34,9 @@ beside the held base wiring. Its third stage routed 709 nets (1.2%) and took
 1,613 s from the base to GDS, against half the base's detailed route (2,031
 s), and its sign-off failed on shift hold, slew, port buffers, the frozen
 except list, corner spacing and two shorts; the causes are fixed in the
-scripts, and ECO_STATUS_PLACEHOLDER
+scripts. The fourth and fifth stages stopped in their route on a kept net's
+pin without an access point (DRT-1231), and the sixth, which then routes the
+kept nets again, SIXTH_README
 On the patched RTL, `signoff run signoff/spinebill_rast_eco1.toml --only
 lock,design,bench` passes (in CI), and so does the four-state run.
 
@@ -42,7 +44,9 @@ To build release 1.2, run `make signoff`: it rebuilds the base, signs it
 off, runs the ECO stage with its default route, signs off both levels and
 runs the own checks on both. The open items of release 1.2 are rows of
 `signoff/pending` and are listed under *Open items*. The re-route branch of
-`flow/route_hold_eco.tcl` has never run.
+`flow/route_hold_eco.tcl`, the ECO stage's repair round in its current form
+(each hold miss that the extraction shows, in either mode) and its route of
+the kept nets after DRT-1231 have never run.
 
 **Release 1.1** is run r20, one `make signoff` from a clean clone of commit
 58c6776. Sign-off ended with `SIGNOFF PASS spinebill_rast: 29 passed`. Of the
@@ -191,9 +195,10 @@ everything after it run only in `make signoff`.
 in 1,503 s from a clean clone of commit b358ed6 with an empty HOME and the
 machine to itself, above the aim of 20 minutes: the patched synthesis and the
 ECO level's bench and early runs add about seven minutes to release 1.1's
-974 s (commit 31eeafa). The commits after b358ed6 change documents,
-comments and one shared procedure in `eco/eco.tcl` that runs the same
-commands.
+974 s (commit 31eeafa). It passed again in 1,568 s from a clean clone of
+commit bbc1f3a, beside an ECO stage on 14 threads. The commits after bbc1f3a
+change documents, the ECO stage's route script and the empty except list,
+none of which CI reads but the list, which keeps the form that passed.
 
 | Command | What it does |
 |---|---|
