@@ -201,8 +201,15 @@ and route again, as sign-off's notes advise, but stopped on the same pin
 with no retry: in Python mode the session's log file holds only its first
 line, and the caught error is the bare code, so the pin could not be read.
 The sixth stage (commit d41909e) routes every kept net again after
-DRT-1231, the mode that converged in the first two stages.
-SIXTH_STAGE_PLACEHOLDER
+DRT-1231, the mode that converged in the first two stages. It stopped on
+the same pin in the third pass, and the router's second run in the same
+session, with 2,318 nets, went from 2,804 violations to 1,063, 935, 775 and
+then 763, where it stayed for ten passes. The stage was stopped at 16:03, so
+that the session could land. A router that has stopped on DRT-1231 does not
+recover in its session, so the next attempt has to route such a net from the
+start: either give every kept net whose pins lie within the new cells'
+margin an access point by routing it from the start, or hold it as special
+wiring like the rest.
 
 Base and ECO figures
 --------------------

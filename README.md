@@ -36,7 +36,10 @@ s), and its sign-off failed on shift hold, slew, port buffers, the frozen
 except list, corner spacing and two shorts; the causes are fixed in the
 scripts. The fourth and fifth stages stopped in their route on a kept net's
 pin without an access point (DRT-1231), and the sixth, which then routes the
-kept nets again, SIXTH_README
+kept nets again, stalled at 763 violations in the router's second run in
+the same session and was ended so that the session could land. As
+committed, the stage would then route every net from the guides after 20
+passes, which r24 did not run.
 On the patched RTL, `signoff run signoff/spinebill_rast_eco1.toml --only
 lock,design,bench` passes (in CI), and so does the four-state run.
 
@@ -44,9 +47,9 @@ To build release 1.2, run `make signoff`: it rebuilds the base, signs it
 off, runs the ECO stage with its default route, signs off both levels and
 runs the own checks on both. The open items of release 1.2 are rows of
 `signoff/pending` and are listed under *Open items*. The re-route branch of
-`flow/route_hold_eco.tcl`, the ECO stage's repair round in its current form
-(each hold miss that the extraction shows, in either mode) and its route of
-the kept nets after DRT-1231 have never run.
+`flow/route_hold_eco.tcl` and the ECO stage's repair round in its current
+form (each hold miss that the extraction shows, in either mode) have never
+run.
 
 **Release 1.1** is run r20, one `make signoff` from a clean clone of commit
 58c6776. Sign-off ended with `SIGNOFF PASS spinebill_rast: 29 passed`. Of the
