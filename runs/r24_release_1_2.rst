@@ -90,9 +90,10 @@ compare it with a placement close to the old one:
 
 The trials also showed the register block's
 address flops driving up to 182 new loads ahead of their buffer trees, a
-setup miss of 18.8 ps at the read data. A base net with 8 or more new loads
-now feeds them through a new buffer, and a design repair on placement
-parasitics, with every base-driven net held, buffers the new nets.
+setup miss of 18.8 ps at the read data. A base net with many new loads now
+feeds them through a new buffer (8 or more in the first two stages, 2 or
+more from the third on), and a design repair with every base-driven net
+held buffers the new nets.
 
 Route
 -----
@@ -143,8 +144,8 @@ before the route worked on figures some 300 ps too good on that path. Four
 of its nets (``u_csr/_0880_``, ``_1496_``, ``_1544_`` and ``net13451``,
 fanouts of 21 to 44) were among the neighbours that the scratch route had
 taken off and routed again around the held wires, the likely place of the
-51 ps that the ECO lost there (not measured net by net). The third stage (commit d1230ba) estimates
-the session from placement, keeps the neighbours' wires as ordinary wiring
+51 ps that the ECO lost there (not measured net by net). The third stage
+(commit d1230ba) estimates the session from placement, keeps the neighbours' wires as ordinary wiring
 that the router may move, feeds every base net with two or more new loads
 through a tap buffer, and repairs each hold miss of a round to the margin
 plus the session's excess over the extraction.
@@ -155,7 +156,7 @@ hold cells) and routed 523 changed nets, and the router moved 186 of the
 converged in five passes (1,413, 414, 423, 38 and 0 violations, 797 s), the
 extraction showed no miss (worst setup +6.4 ps, worst hold +4.8 ps) and the
 stage took 1,613 s from reading the base to GDS, against 2,031 s. Its
-sign-off failed four checks:
+sign-off failed five checks:
 
 .. code-block:: text
 
@@ -195,18 +196,18 @@ The fourth stage (commit 8aee31e) held 101,297 patches, and its route
 stopped in the third pass (1,851 and 775 violations after the first two) on
 ``[ERROR DRT-1231] Pin u_transform/vertex_x\[42\]$_DFF_P_/SE does not have
 access point``, a scan enable net kept with its wires over a new cell. The
-router computes access points only for the pins of the nets that it routes
-from the start. The fifth stage (commit cf0e3ee) was to take that net off
-and route again, as sign-off's notes advise, but stopped on the same pin
-with no retry: in Python mode the session's log file holds only its first
+router appears to compute access points only for the pins of the nets that
+it routes from the start (not checked in its source). The fifth stage
+(commit cf0e3ee) was to take that net off and route again, as sign-off's
+notes advise, but stopped on the same pin in its second pass with no retry: in Python mode the session's log file holds only its first
 line, and the caught error is the bare code, so the pin could not be read.
 The sixth stage (commit d41909e) routes every kept net again after
 DRT-1231, the mode that converged in the first two stages. It stopped on
 the same pin in the third pass, and the router's second run in the same
 session, with 2,318 nets, went from 2,804 violations to 1,063, 935, 775 and
 then 763, where it stayed for ten passes. The stage was stopped at 16:03, so
-that the session could land. A router that has stopped on DRT-1231 does not
-recover in its session, so the next attempt has to route such a net from the
+that the session could land. The router that had stopped on DRT-1231 did not
+recover in its session, so the next attempt should route such a net from the
 start: either give every kept net whose pins lie within the new cells'
 margin an access point by routing it from the start, or hold it as special
 wiring like the rest.
