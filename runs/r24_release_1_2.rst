@@ -199,7 +199,7 @@ access point``, a scan enable net kept with its wires over a new cell. The
 router appears to compute access points only for the pins of the nets that
 it routes from the start (not checked in its source). The fifth stage
 (commit cf0e3ee) was to take that net off and route again, as sign-off's
-notes advise, but stopped on the same pin in its second pass with no retry: in Python mode the session's log file holds only its first
+notes advise, but stopped on the same pin in its third pass with no retry: in Python mode the session's log file holds only its first
 line, and the caught error is the bare code, so the pin could not be read.
 The sixth stage (commit d41909e) routes every kept net again after
 DRT-1231, the mode that converged in the first two stages. It stopped on
