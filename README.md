@@ -199,9 +199,9 @@ in 1,503 s from a clean clone of commit b358ed6 with an empty HOME and the
 machine to itself, above the aim of 20 minutes: the patched synthesis and the
 ECO level's bench and early runs add about seven minutes to release 1.1's
 974 s (commit 31eeafa). It passed again in 1,568 s from a clean clone of
-commit bbc1f3a, beside an ECO stage on 14 threads. The commits after bbc1f3a
-change documents, the ECO stage's route script and the empty except list,
-none of which CI reads but the list, which keeps the form that passed.
+commit bbc1f3a, beside an ECO stage on 14 threads, and in 1,396 s from a
+clean clone of commit 2be68b0 with the machine to itself. The commits after
+2be68b0 change only documents.
 
 | Command | What it does |
 |---|---|
