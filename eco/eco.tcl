@@ -373,14 +373,6 @@ foreach inst $new_insts {
 # Cells of one cone share their neighbours' centre, and the legalizer alone
 # packs them into a blob of full rows that the router cannot finish. The
 # global placer moves only unlocked cells and counts the locked ones' area.
-proc new_cell_names {} {
-  set names {}
-  foreach inst $::new_insts {
-    lappend names [$inst getName]
-  }
-  return $names
-}
-
 proc lock_base {} {
   global block base_name
   set locked {}
@@ -672,23 +664,23 @@ proc repair_eco { ends setup_margin hold_margin leaf_margin design } {
   # Nets that a base cell drives are held too, because buffering one stops
   # on its base loads (RSZ-3006). Placement parasitics serve here, because a
   # net that the sweep shortened can lack a complete global route (RSZ-0074).
-  set held_nets {}
-  foreach net [$block getNets] {
-    set driver [$net getFirstOutput]
-    if { $driver != "NULL" && [info exists base_name([[$driver getInst] getName])] && ![$net isDoNotTouch] } {
-      $net setDoNotTouch 1
-      lappend held_nets $net
-    }
-  }
   # The margins cover the placement estimate's shortfall against the
   # extraction, which left a 32-load decode 4 ps over the slew limit.
   if { $design } {
+    set held_nets {}
+    foreach net [$block getNets] {
+      set driver [$net getFirstOutput]
+      if { $driver != "NULL" && [info exists base_name([[$driver getInst] getName])] && ![$net isDoNotTouch] } {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+      }
+    }
     if { [catch { repair_design -slew_margin 20 -cap_margin 20 -verbose } message] } {
       note "design repair stopped: $message"
     }
-  }
-  foreach net $held_nets {
-    $net setDoNotTouch 0
+    foreach net $held_nets {
+      $net setDoNotTouch 0
+    }
   }
 
   # Repair setup, then hold with the scan hops inside one leaf at their own margin

@@ -228,8 +228,9 @@ design.evalTclString(f"set_routing_layers -signal {bottom}-{top}")
 design.evalTclString(f"read_guides {os.environ['ROUTE_GUIDES']}")
 # Route the kept nets again too when the router stops on a pin without an
 # access point (DRT-1231)
-# The router computes access points only for the pins of the nets it routes
-# at the start, and the error does not name the pin to the session.
+# The router appears to compute access points only for the nets it routes
+# from the start, and the error does not name the pin to the session. In
+# r24 this second run stalled at 763 violations.
 for attempt in range(2):
     design.evalTclString(f"set ::route_status [catch {{detailed_route {os.environ['ROUTE_ARGS']}}} ::route_message]")
     if design.evalTclString("set ::route_status") == "0":
