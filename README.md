@@ -201,7 +201,7 @@ ECO level's bench and early runs add about seven minutes to release 1.1's
 974 s (commit 31eeafa). It passed again in 1,568 s from a clean clone of
 commit bbc1f3a, beside an ECO stage on 14 threads, and in 1,396 s from a
 clean clone of commit 2be68b0 with the machine to itself. The commits after
-2be68b0 change only documents.
+2be68b0 change documents, comments and the ECO stage script, which CI does not run.
 
 | Command | What it does |
 |---|---|
