@@ -225,10 +225,13 @@ specification.
        ``cfg_clk`` cycle after such a ready has risen. The 900 ps output
        budget leaves about 70 ps of it.
      - medium
-     - Such an access is taken and answered ``SLVERR`` without effect, which
-       the specification states. Accesses that arrive later in the reset
-       wait until it ends.
-     - ``test=collisions``
+     - The readies of a core-state access are low at every ``cfg_clk_out``
+       edge at which the core is in reset. The core takes its reset three
+       ``core_clk`` cycles after the register block sees it, so the readies
+       fall from a register. An access offered in the reset waits, transfers
+       after it and is answered ``OKAY``. Release 1.1 takes such an access
+       and answers it ``SLVERR``.
+     - ``test=collisions``, ``test=reset_edges``
 
 Release 1.2 review
 ------------------

@@ -206,9 +206,10 @@ its edges. Define the forwarded clock at the top on each channel's
 
 A port without a timed path has no arc: ``scan_en`` and ``test_mode``, which
 are held low in functional mode, the unread inputs (``edge_tdata[127:122]`` and
-the two low bits of ``csr_awaddr`` and ``csr_araddr``), and the constant
-outputs ``csr_bresp[0]`` and ``csr_rresp[0]``. Time scan shift at the top on
-the netlist with its SPEF and ``spinebill_rast_shift.sdc``.
+the two low bits of ``csr_awaddr`` and ``csr_araddr``), and the outputs
+``csr_bresp[0]`` and ``csr_rresp[0]``, which are 0 whenever their response is
+valid. Time scan shift at the top on the netlist with its SPEF and
+``spinebill_rast_shift.sdc``.
 
 The abstract blocks M8 too, because the block's own M8 straps run under the
 M9 supply pins. M9 is left open, so that your M9 straps can land on the

@@ -8,7 +8,13 @@ at the ports and registers, so that you can build a model or a testbench from
 it alone. ``FILL_COLUMNS`` is written W below. W is 32 in this
 release, and 64 is also supported. This page describes release 1.2. Where
 release 1.1 differs, the difference is stated next to the rule (die entry bit
-113, ``SKIPPED_JOBS`` and the ``ID`` revision).
+113, ``SKIPPED_JOBS`` and the ``ID`` revision). Three more rules are
+given here only as release 1.2 has them. Release 1.1 clamps ``m`` to
+[-2^22, 2^22 - 1] (see *Crossings*), synchronizes ``core_rst_n`` in two
+flops, so that the core's reset starts and ends three ``core_clk`` edges
+sooner (see *Resets*), and takes an access to core state whose ready is
+already high when a core reset begins and answers it ``SLVERR`` without
+effect (see *Core reset*).
 
 Ports
 -----
@@ -91,15 +97,19 @@ contributes no edge, so an empty tile is requested with a single beat that has
 ``start``, ``empty`` and ``tlast`` set.
 
 The ``start`` bit is read only while the block waits for a job. A beat that
-arrives then without ``start`` is accepted and discarded, and counted in
-``DISCARD_BEATS``. This is how the block finds the next job after a core
-reset, whether or not the upstream block was reset too. Inside a job the
-``start`` bit is ignored.
+arrives then without ``start`` is accepted and discarded. This is how the
+block finds the next job after a core reset, whether or not the upstream block
+was reset too. Inside a job the ``start`` bit is ignored.
+
+A discarded beat counts in ``DISCARD_BEATS`` and ``ERROR.discard`` when the
+block takes it from its two-beat input buffer, one beat every four cycles and
+in order, not when it transfers. A clear after the transfer can therefore
+leave the beat counted.
 
 The block takes the job's die entry and ``BAND_X`` once, at one moment after
 the job's first beat has transferred and before its fourth beat transfers
-(before its first dose beat, for a job of fewer than four beats). The whole
-job uses those values, whatever is written later.
+(before its first dose beat is valid, for a job of fewer than four beats).
+The whole job uses those values, whatever is written later.
 
 Skipped jobs
 ~~~~~~~~~~~~
@@ -112,7 +122,7 @@ of its 64 rows is 0. Its beats are accepted as for any job, and its rows are
 sent in job order. It counts in ``JOBS_DONE``, ``STATUS.busy`` and the stall
 counters like any other job, sets no ``ERROR`` bit and adds nothing to
 ``DROP_TABLE`` or ``DROP_ACTIVE``. ``SKIPPED_JOBS`` counts it at its moment.
-A job whose entry has ``skip`` clear behaves exactly as in release 1.1.
+Bit 113 has no effect on a job whose entry has ``skip`` clear.
 
 The die table is loaded from panel metrology, so a die that is missing or out
 of tolerance is marked there, and the edge stream, which is the same for every
@@ -184,12 +194,12 @@ down, and the rest step by the slope::
 
     t    = 2 * ja + 1 - yt
     Xa   = 4096 * xt + floor(4096 * dX * t / dY)
-    m    = trunc(8192 * dX / dY), clamped to [-2^22, 2^22 - 1]
+    m    = trunc(8192 * dX / dY)
     X(k) = Xa + k * m      for k = 0 .. jb - ja
 
 ``floor`` rounds toward minus infinity and ``trunc`` toward zero. ``X(k)`` is
 the crossing on sub-scanline ``ja + k``. Within one tile the stepped crossing
-is at most 511 * 2^-16 pixel (under 1/128 pixel) from the exact line, and
+is less than 512 * 2^-16 pixel (1/128 pixel) from the exact line, and
 every tile starts again from the exact line.
 
 Winding and fill
@@ -236,7 +246,8 @@ Entries are inserted in the order above, edge after edge. A job may hold 128
 entries in even rows and 128 in odd rows, and at most 127 in any one row.
 An entry that would exceed either limit is dropped. The first limit sets
 ``ERROR.half_overflow``, the second ``ERROR.row_overflow``, and both count in
-``DROP_TABLE``. The rest of the job is processed normally.
+``DROP_TABLE``. An entry over both limits sets only ``ERROR.half_overflow``.
+The rest of the job is processed normally.
 
 Within a row, entries are read in the reverse order of insertion.
 
@@ -269,6 +280,15 @@ stalled. The rasterizer sets the pace when each job is ready that long before
 the previous job is done. At E = 7 and S = 0 a job takes 514 cycles or less,
 which is 3.98 Gpixel/s at W = 32 and 7.97 Gpixel/s at W = 64, at 1.0 GHz.
 
+Light jobs do not reach the rate of *Row time* in *Spinebill-RAST
+specification*, which is the row times above plus two cycles a job (one row
+every E + 1 cycles, two at least, when S = 0). When a job's rows take the
+rasterizer fewer cycles than the front needs to make the next job ready, the
+rasterizer waits between jobs. Sent back to back, jobs with at most one run
+in each row (an empty tile included) take 176 cycles each against 130 at that
+rate, and jobs with two runs in each row take 196 against 194. From three runs
+a row on, a job takes its rows' cycles plus two.
+
 Registers
 ---------
 
@@ -277,18 +297,19 @@ The register block is on ``cfg_clk_out``. Addresses are byte addresses of
 the bytes written in ``BAND_X`` and in the die staging words, and is not used
 by the other registers. A read or write of an address not listed returns
 ``SLVERR`` (2'b10), with read data 0. Every other access returns ``OKAY``,
-except some accesses to core state around a core reset (see *Core reset*).
+except a die entry access that a core reset meets after its acceptance (see
+*Core reset*).
 
 ======= =================== ====== ==================================================
 Address Name                Access Contents
 ======= =================== ====== ==================================================
 0x0000  ``ID``              RO     ``{16'h5342, 8'h02, W[7:0]}``, revision 8'h01 in release 1.1
 0x0004  ``BAND_X``          RW     bits 21:0, signed band left edge in pixels, reset 0
-0x0008  ``STATUS``          RO     bit 0 busy (a job started and not fully sent)
+0x0008  ``STATUS``          RO     bit 0 busy, 1 from when the block takes a job's first beat from the input buffer until the job's last dose beat has transferred
 0x000C  ``ERROR``           RW1C   bit 0 half_overflow, 1 row_overflow, 2 active_overflow, 3 discard
 0x0010  ``DROP_TABLE``      RC     entries dropped by edge-table limits, 16 bits, saturating
 0x0014  ``DROP_ACTIVE``     RC     runs not carried at the active-list limit, 16 bits, saturating
-0x0018  ``DISCARD_BEATS``   RC     beats discarded while waiting for ``start``, 16 bits, saturating
+0x0018  ``DISCARD_BEATS``   RC     beats discarded while waiting for ``start``, counted when taken from the input buffer, 16 bits, saturating
 0x001C  ``STALL_CONFLICT``  RC     cycles the edge pipeline was held by edge-table insertion, 32 bits
 0x0020  ``STALL_SLOT``      RC     cycles a job's first beat waited for a free job slot, 32 bits
 0x0024  ``STALL_BUFFER``    RC     cycles a job ready to rasterize waited for a row buffer, 32 bits
@@ -299,8 +320,9 @@ Address Name                Access Contents
 
 RC registers are read-only counters that any write clears (the write data is
 not used). 32-bit counters wrap. ``ERROR`` bits are sticky and cleared by
-writing 1. ``BAND_X`` bits 31:22 read as zero. Everything but ``ID`` and
-``BAND_X`` is core state.
+writing 1. Bits not listed read as 0 (``BAND_X`` 31:22, ``STATUS`` 31:1,
+``ERROR`` 31:4 and bits 31:16 of the 16-bit counters). Everything but ``ID``
+and ``BAND_X`` is core state.
 
 Die entries
 ~~~~~~~~~~~
@@ -329,57 +351,59 @@ is not initialized, and its contents survive a core reset.
 Resets
 ------
 
-``core_rst_n`` and ``cfg_rst_n`` are asynchronous at the pins and pass
-through two-flop synchronizers, on ``core_clk`` and on ``cfg_clk``. Counting
-the rising edges of the domain's clock after a pin changes, the domain's
-registers take their reset values at the third edge after the pin falls and
-keep them through the second edge after the pin rises. The third edge after
-the pin rises is the domain's first edge out of reset. "In reset" below means
-this interval, and a reset ends with its second edge after the pin rises.
+``core_rst_n`` and ``cfg_rst_n`` are asynchronous at the pins.
+``core_rst_n`` passes a five-flop synchronizer on ``core_clk`` and
+``cfg_rst_n`` a two-flop synchronizer on ``cfg_clk``. Counting the rising
+edges of the domain's clock after a pin changes, the core's registers take
+their reset values at the sixth edge after the pin falls and keep them
+through the fifth edge after the pin rises, and the cfg domain's at the third
+and through the second. The edge after that is the domain's first edge out
+of reset. "In reset" below means this interval.
 
 No port transfers at an edge at which the logic behind it is in reset. Its
 ready, or its valid for the dose stream, is low in every cycle that ends with
 such an edge, the first edge of the reset included. An edge beat or register
 access that is offered then stays valid, as the protocols require, and
-transfers after the reset. The one exception is a register access to core
-state whose ready is already high when a core reset begins, described under
-*Core reset*.
+transfers after the reset.
 
 Core reset
 ~~~~~~~~~~
 
 A core reset drops every job in progress, clears the pipeline, the edge table,
 the active list and the row buffers' state, and clears ``STATUS``, ``ERROR``
-and every counter. The die table contents are kept. While the core is in
-reset, ``edge_tready`` and ``dose_tvalid`` are low, and a dose beat that has
-not transferred when the reset begins is dropped with the rest of its job.
-``edge_tready`` rises at the first edge out of reset, so an edge beat that
-was waiting transfers at the second. The first beat after the reset is taken
-as described under *Edge beat*. Beats up to the next ``start`` beat are
-discarded, and a ``start`` beat that waited through the reset begins a job.
+and every counter. The die table contents and the staging words are kept.
+While the core is in reset, ``edge_tready`` and ``dose_tvalid`` are low, and a
+dose beat that has not transferred when the reset begins is dropped with the
+rest of its job. ``edge_tready`` rises at the first edge out of reset, so an
+edge beat that was waiting transfers at the second. The first beat after the
+reset is taken as described under *Edge beat*. Beats up to the next ``start``
+beat are discarded, and a ``start`` beat that waited through the reset begins
+a job.
 
-The AXI4-Lite port keeps running. Its readies do not fall when a core reset
-begins, so an access to core state whose ready is already high at that moment
-is taken at the first rising edge of ``cfg_clk_out`` in the reset. It is
-answered ``SLVERR`` and has no effect. A write taken this way changes no
-register, die entry or staging word, and a read returns 0. This holds for
-every core reset that lasts at least three ``core_clk`` edges after the edge
-at which the access was taken. After a shorter reset the access can instead
-complete normally, as an access taken after the reset.
+The AXI4-Lite port keeps running. The register block sees a core reset from
+the synchronizer's second stage, three ``core_clk`` cycles before the core
+takes it. From then until the core is out of reset, the readies of an access
+to core state (``csr_awready`` and ``csr_wready``, or ``csr_arready``) stay
+low, so no such access transfers at a rising edge of ``cfg_clk_out`` at which
+the core is in reset. An access offered in that time waits, is accepted at
+the first or second rising edge of ``cfg_clk_out`` with the core out of
+reset, and completes with ``OKAY``.
 
-An access to core state that arrives later in the reset is not accepted (its
-ready stays low) until the reset has ended. It is accepted by the second
-rising edge of ``cfg_clk_out`` after the reset ends, and then completes
-normally. An access to core state that was accepted before the core reset
-began completes with ``OKAY`` or ``SLVERR``. A write answered ``OKAY`` has
-taken effect, a die entry write answered ``SLVERR`` has either taken effect
-whole or not at all, and a read answered ``SLVERR`` returns 0. Accesses to
-``ID``, ``BAND_X`` and unmapped addresses are not affected.
+An access to core state whose readies had already risen transfers before
+the core reset begins, by the fifth ``core_clk`` edge after the pin falls. A
+read or write of ``STATUS``, ``ERROR`` or a counter then completes with
+``OKAY``, and a read returns a value from before the reset. A die entry access
+that the core reset meets before the die table has answered it gets
+``SLVERR``. A die entry write answered so has either taken effect whole or
+not at all, and a read answered so returns 0. Accesses to ``ID``, ``BAND_X``
+and unmapped addresses are not affected by a core reset.
 
-``cfg_clk`` keeps running during a core reset. At the first ``core_clk``
-edge out of the core reset, the divider is set to 0, so ``cfg_clk`` is low for
-the following ``core_clk`` period. This can lengthen one low phase to two
-periods, and never makes a short pulse.
+``cfg_clk`` keeps running during a core reset. At the third ``core_clk`` edge
+after ``core_rst_n`` rises, while the core is still in reset, the divider is
+set to 0, so ``cfg_clk`` is low for the following ``core_clk`` period. This
+can lengthen one low phase to two periods, and never makes a short pulse. A
+pulse on ``core_rst_n`` that holds the synchronizer's second stage for fewer
+than three cycles leaves the divider as it is.
 
 Configuration reset
 ~~~~~~~~~~~~~~~~~~~
@@ -402,7 +426,8 @@ Where requests meet
 -------------------
 
 The register port serves one access at a time. A register write takes effect
-between the acceptance of its address and its response. The die table has one
+between the acceptance of its address and its response, and a read returns
+the register's value at one moment in that interval. The die table has one
 port, which a job start and a register access to a die entry share. The edge
 table banks, the row heads memory, the active list and the row buffers are not
 visible at the registers. Their conflicts change timing only. Insertion waits
@@ -422,11 +447,14 @@ register, memory or port, the outcome is as follows.
      - The write is served first. The read is accepted after the write
        response has been taken, so a read of the written register returns the
        new value (0 for a counter that was cleared, ``ERROR`` without the
-       bits written as 1).
+       bits written as 1). While a core reset holds back a write to core
+       state, a read of ``ID``, ``BAND_X`` or an unmapped address is served
+       first.
    * - A write whose address or data has not arrived, and a read
      - A write is taken only once both its address and its data are valid,
        so the read is served first and returns the value from before the
-       write.
+       write. ``csr_awready`` and ``csr_wready`` rise together, so a write's
+       address and data transfer at the same edge.
    * - A job start and a register access to a die entry on the table port
      - The job's read of the table wins, and the register access waits. A
        job never sees a half-written entry, and a read returns the stored
@@ -447,7 +475,9 @@ register, memory or port, the outcome is as follows.
      - The clear acts for one ``cfg_clk_out`` period. An event in that period
        may be lost, that is not counted or its ``ERROR`` bit not kept. An
        event before the write's address was accepted is always cleared, and
-       one after its response is always kept.
+       one after its response is always kept. The event of a discarded beat
+       is its take from the input buffer, not its transfer (see *Edge
+       beat*).
    * - ``dose_tready`` low on the last beat of a job, or on the first beat of
        the next
      - The beat stays valid and unchanged, ``dose_tlast`` included, and the
@@ -457,9 +487,6 @@ register, memory or port, the outcome is as follows.
        rasterized into the other row buffer meanwhile, and a third job waits
        for a buffer, which counts in ``STALL_BUFFER``.
    * - A transfer on any port, and a reset of the logic behind it
-     - No transfer at an edge in reset (see *Resets*), except a register
-       access to core state whose ready is high as a core reset begins. That
-       access is taken at the first rising edge of ``cfg_clk_out`` in the
-       reset and answered ``SLVERR`` with no effect (see *Core reset*). Any
-       other edge beat, dose beat or register access that meets a reset
-       waits, or is lost as stated there.
+     - No transfer at an edge in reset (see *Resets*). An edge beat, dose
+       beat or register access that meets a reset waits, or is lost as
+       stated there.

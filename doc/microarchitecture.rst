@@ -29,10 +29,13 @@ Clocks and resets
 -----------------
 
 ``clock_reset`` holds the divider, the clock mux and the two reset
-synchronizers. The divider register toggles on every ``core_clk`` edge, also
-during a core reset, and is forced to 0 in the first cycle after the core
-reset. A register behind the synchronizer's second stage marks that cycle,
-because the first stage may feed nothing but the second. The divider output
+synchronizers, five stages for the core and two for the cfg domain. The
+divider register toggles on every ``core_clk`` edge, also during a core reset,
+and is forced to 0 in the first cycle after the core synchronizer's second
+stage is released. A register behind that stage marks the cycle, because the
+first stage may feed nothing but the second. A second register, ``cfg_low``,
+toggles against the divider and tells the core registers that serve the
+register block which edges are shared with ``cfg_clk``. The divider output
 goes through ``clock_mux``, where ``test_mode`` selects ``core_clk`` instead.
 The mux output is ``cfg_clk`` and drives ``cfg_clk_out`` directly.
 
@@ -138,7 +141,10 @@ Bits   Field   Meaning
 63:57  next    next entry of the row's bucket (written by ``edge_table``)
 ====== ======= ============================================================
 
-A run always has ``x >= 4096``, so ``x = 0`` marks a step.
+A run always has ``x >= 4096``, so ``x = 0`` marks a step. A run with
+``|m| >= 2^22`` (64 pixels a sub-scanline or more) covers one sub-scanline,
+because its next crossing lies outside the band, so its slope field is never
+used for stepping.
 
 Back end
 --------
@@ -187,14 +193,20 @@ a time. Core state is reached through a four-phase handshake, since the core
 runs two cycles for every ``cfg_clk`` cycle. ``die_req`` (with ``die_write``,
 ``die_index`` and ``die_wdata``) stays high until ``die_ack`` rises, and
 ``die_ack`` stays high until ``die_req`` falls. ``die_rdata`` is valid while
-``die_ack`` is high. Counters and status are read directly, and their clears
-are ``cfg_clk`` pulses that the core may see for two cycles.
+``die_ack`` is high. Clears of counters and status are ``cfg_clk`` pulses that
+the core may see for two cycles.
 
-The readies of an access to core state are not gated with ``core_rst``. A
-core reset can begin half a ``cfg_clk`` cycle after such a ready has risen,
-and the path from the core reset synchronizer to the port would then have one
-``core_clk`` period less the 900 ps output budget. The access is taken
-instead, and the execute state answers it ``SLVERR`` because ``core_rst`` is
-high, so a write has no effect and a read returns 0.
+Every ``cfg_clk`` register reads core state through ``core_clk`` registers
+that load only at the edges between rising ``cfg_clk`` edges: ``core_data_q``
+(the selected status or counter word), ``die_ack_view`` and
+``core_rst_view``. They hold still at every shared edge, so RTL simulation,
+a zero-delay netlist and the chip take the same value.
+
+``core_rst_view`` copies the core synchronizer's second stage, which the core
+takes three cycles later. A ready set at one ``cfg_clk`` edge transfers at
+the next, so the view tells the register block at each edge whether the core
+is in reset at the next one. The readies then fall from registers, and the
+port keeps its 900 ps output budget. A die entry access that the view shows
+in reset before ``die_ack`` is answered ``SLVERR``.
 
 ``event_counters`` holds ``ERROR`` and the counters in the core domain.

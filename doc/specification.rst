@@ -101,7 +101,10 @@ zero in most rows. Each job adds at most two cycles. At the workload's seven
 runs per row a 64-row job takes ``64 * 8 + 2 = 514`` cycles, which gives
 ``64 * W / 514`` pixels per cycle. That is 3.98 Gpixel/s at W = 32 and
 1.0 GHz, or 7.97 Gpixel/s scaled to 64 columns. The dose stream needs W/32
-cycles per row, so it sets the pace only below one run per row.
+cycles per row, so it sets the pace only below one run per row. A job whose
+rows take fewer cycles than the front's latency leaves the rasterizer waiting
+for the next job, so light jobs run below this rate (see *Throughput* in
+*Spinebill-RAST interface*).
 
 Edge table
 ~~~~~~~~~~
@@ -152,7 +155,10 @@ Clocking
 ``core_clk`` enters on the north edge near the middle of the west half and
 clocks the whole core. ``cfg_clk`` is ``core_clk`` divided by two by a
 register next to the clock root, and clocks the AXI4-Lite register block. The
-two are synchronous, and paths between them are timed. ``cfg_clk_out``
+two are synchronous, and paths between them are timed. A ``cfg_clk``
+register reads core state only from ``core_clk`` registers that hold still at
+the ``core_clk`` edges at which ``cfg_clk`` rises, so that RTL simulation, the
+netlist and the chip take the same value. ``cfg_clk_out``
 forwards ``cfg_clk`` to the AXI4-Lite master, and the ``csr_`` ports are timed
 against it. In test mode a clock mux replaces ``cfg_clk`` by ``core_clk``, so
 both domains shift at 100 MHz on their own chains.

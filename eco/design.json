@@ -60,14 +60,14 @@
     "plusargs": [
       "+test=workload",
       "+test=fill_rules",
-      "+test=clipping",
+      "+test=clipping,near_horizontal",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=backpressure",
-      "+test=core_reset",
+      "+test=core_reset,reset_edges",
       "+test=cfg_reset",
-      "+test=registers",
-      "+test=overflow,short_edges",
+      "+test=replay,registers",
+      "+test=overflow,short_edges,light_jobs",
       "+test=collisions",
       "+test=skip,skip_clear,skip_reset,skip_rewrite"
     ],

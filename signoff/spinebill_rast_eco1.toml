@@ -64,7 +64,7 @@ plusargs = ["+test=workload", "+test=fill_rules", "+test=clipping", "+test=rando
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
-reason = "each reset pin reaches only the first stage of its domain's two-flop synchronizer"
+reason = "each reset pin reaches only the first stage of its domain's synchronizer"
 
 # Ports that the interface leaves unused
 [[allow]]
