@@ -899,7 +899,6 @@ proc route_eco {} {
   set ::env(ROUTE_CELLS) $scratch/cells.txt
   set ::env(ROUTE_MARGIN) 0.5
   set ::env(ROUTE_NEAR_LAYERS) "M1 M2 M3"
-  set ::env(ROUTE_NEIGHBOURS) keep
   write_def $scratch/in.def
   write_guides $scratch/in.guide
   set ::env(ROUTE_DEF) $scratch/in.def
@@ -909,12 +908,36 @@ proc route_eco {} {
   set ::env(ROUTE_LEFS) [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
   set ::env(ROUTE_THREADS) $::env(NUM_CORES)
   set ::env(ROUTE_LAYERS) "$::env(MIN_ROUTING_LAYER) $::env(MAX_ROUTING_LAYER)"
-  file delete $::env(REPORTS_DIR)/5_route_drc_eco.rpt
   set ::env(ROUTE_ARGS) "-output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -droute_end_iter $::env(ECO_SCRATCH_ITERATIONS) -verbose 1"
-  set status [catch { exec openroad -python -no_init -no_splash -threads $::env(NUM_CORES) \
-                        $::env(ECO_SCRIPTS)/route_changed.py >@stdout 2>@stderr } message]
-  if { $status } {
-    utl::error FLW 1112 "ECO: the scratch route failed: $message"
+
+  # Keep the neighbours' wires first, then route them from the start
+  # The session leaves its outcome in a file. A pin without an access point
+  # gives way to the next mode.
+  set routed 0
+  foreach mode {keep route} {
+    set ::env(ROUTE_NEIGHBOURS) $mode
+    file delete $::env(REPORTS_DIR)/5_route_drc_eco.rpt $scratch/wires.txt.status
+    note "scratch route with neighbours $mode"
+    catch { exec openroad -python -no_init -no_splash -threads $::env(NUM_CORES) \
+              $::env(ECO_SCRIPTS)/route_changed.py >@stdout 2>@stderr } message
+    set outcome "none"
+    if { [file exists $scratch/wires.txt.status] } {
+      set input [open $scratch/wires.txt.status]
+      set outcome [string trim [read $input]]
+      close $input
+    }
+    if { $outcome == "routed" } {
+      set routed 1
+      break
+    }
+    if { $outcome != "access" } {
+      utl::error FLW 1112 "ECO: the scratch route failed ($outcome): $message"
+    }
+    note "scratch route with neighbours $mode stopped on a pin without an access point"
+  }
+  if { !$routed } {
+    route_from_guides
+    return
   }
   set spliced [splice_wires $scratch/wires.txt]
   note "nets routed again [llength $spliced]"

@@ -20,6 +20,15 @@ def say(text):
     print(f"route_changed: {text}", flush=True)
 
 
+# Leave the outcome for the stage, which cannot read this session's exit code
+def finish(outcome, text=""):
+    with open(os.environ["ROUTE_WIRES"] + ".status", "w") as out:
+        out.write(outcome + "\n")
+    if outcome != "routed":
+        say(f"FAIL, {text}")
+        sys.exit(1)
+
+
 # Wiring of some nets in a DEF file, as encoder steps and as shapes
 def def_wiring(path, names, widths):
     text = open(path).read()
@@ -136,6 +145,27 @@ def over_new_cell(x1, y1, x2, y2):
     return False
 
 
+# Make a net special wiring with its shapes
+def hold(net, boxes):
+    swire = odb.dbSWire_create(net, "ROUTED")
+    for item in boxes:
+        if len(item) == 3:
+            odb.dbSBox_create(swire, item[0], item[1], item[2], "NONE")
+        else:
+            odb.dbSBox_create(swire, *item, "NONE")
+    if net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
+    net.setSpecial()
+    return len(boxes)
+
+
+def hold_patches(net, rects):
+    swire = net.getSWires()[0]
+    for layer, x1, y1, x2, y2 in rects:
+        odb.dbSBox_create(swire, tech.getDB().getTech().findLayer(layer), x1, y1, x2, y2, "NONE")
+    return len(rects)
+
+
 # Hold every other routed signal net as special wiring
 held = 0
 shapes = 0
@@ -184,18 +214,10 @@ for net in block.getNets():
         rerouted_neighbours += 1
         continue
     if close:
-        neighbours[net.getName()] = None
+        neighbours[net.getName()] = boxes
         continue
     held_names.add(net.getName())
-    swire = odb.dbSWire_create(net, "ROUTED")
-    for item in boxes:
-        if len(item) == 3:
-            odb.dbSBox_create(swire, item[0], item[1], item[2], "NONE")
-        else:
-            odb.dbSBox_create(swire, *item, "NONE")
-    shapes += len(boxes)
-    odb.dbWire_destroy(wire)
-    net.setSpecial()
+    shapes += hold(net, boxes)
     held += 1
 widths = {layer.getName(): layer.getWidth() for layer in tech.getDB().getTech().getLayers()
           if layer.getType() == "ROUTING"}
@@ -204,18 +226,15 @@ widths = {layer.getName(): layer.getWidth() for layer in tech.getDB().getTech().
 # The wire path iterator leaves out the patch rectangles of the base's route,
 # so they come from the DEF. Without them the router routed over them (shorts
 # and corner spacing at sign-off).
+base_wiring = def_wiring(os.environ["ROUTE_DEF"], held_names | set(neighbours), widths)
 patches = 0
-for name, (_, _, rects) in def_wiring(os.environ["ROUTE_DEF"], held_names, widths).items():
-    swire = block.findNet(name).getSWires()[0]
-    for layer, x1, y1, x2, y2 in rects:
-        odb.dbSBox_create(swire, tech.getDB().getTech().findLayer(layer), x1, y1, x2, y2, "NONE")
-        patches += 1
+for name in held_names:
+    patches += hold_patches(block.findNet(name), base_wiring[name][2])
 shapes += patches
-before = def_wiring(os.environ["ROUTE_DEF"], set(neighbours), widths)
+before = {name: base_wiring[name] for name in neighbours}
 missing = [name for name in changed if block.findNet(name) is None]
 if missing:
-    say(f"FAIL, {len(missing)} changed nets are not in the DEF, first {missing[0]}")
-    sys.exit(1)
+    finish("error", f"{len(missing)} changed nets are not in the DEF, first {missing[0]}")
 say(f"{held} nets held as {shapes} special shapes ({patches} patches), {len(neighbours)} kept with their wires "
     f"and {rerouted_neighbours} taken off over new cells, {held_clocks} clock nets over new cells held, "
     f"{len(changed)} to route, "
@@ -226,26 +245,15 @@ design.evalTclString(f"set_thread_count {os.environ['ROUTE_THREADS']}")
 bottom, top = os.environ["ROUTE_LAYERS"].split()
 design.evalTclString(f"set_routing_layers -signal {bottom}-{top}")
 design.evalTclString(f"read_guides {os.environ['ROUTE_GUIDES']}")
-# Route the kept nets again too when the router stops on a pin without an
-# access point (DRT-1231)
-# The router appears to compute access points only for the nets it routes
-# from the start, and the error does not name the pin to the session. In
-# r24 this second run stalled at 763 violations.
-for attempt in range(2):
-    design.evalTclString(f"set ::route_status [catch {{detailed_route {os.environ['ROUTE_ARGS']}}} ::route_message]")
-    if design.evalTclString("set ::route_status") == "0":
-        break
+
+# Route, and report a pin without an access point to the stage
+# The router keeps a kept net's wires in its first passes, and on r24's and
+# r25's bases it stopped in the third pass with DRT-1231 on a kept net's pin
+# that pin_access, run beforehand in this session, gave an access point.
+design.evalTclString(f"set ::route_status [catch {{detailed_route {os.environ['ROUTE_ARGS']}}} ::route_message]")
+if design.evalTclString("set ::route_status") != "0":
     message = design.evalTclString("set ::route_message")
-    if attempt == 1 or "DRT-1231" not in message:
-        say(f"FAIL, the router stopped: {message}")
-        sys.exit(1)
-    say(f"the router stopped on a pin without an access point, routing the {len(neighbours)} kept nets again")
-    for name in list(neighbours):
-        net = block.findNet(name)
-        if net.getWire() is not None:
-            odb.dbWire_destroy(net.getWire())
-        changed.add(name)
-    neighbours.clear()
+    finish("access" if "DRT-1231" in message else "error", f"the router stopped: {message}")
 say(f"routed, {time.time() - start:.0f} s")
 
 # Write the wiring of every changed net, and of every kept net the router moved
@@ -255,8 +263,7 @@ design.evalTclString(f"write_def {routed_def}")
 after = def_wiring(routed_def, changed | set(neighbours), widths)
 unrouted = [name for name in changed if not after.get(name, ([], set()))[0]]
 if unrouted:
-    say(f"FAIL, {len(unrouted)} changed nets left unrouted, first {unrouted[0]}")
-    sys.exit(1)
+    finish("error", f"{len(unrouted)} changed nets left unrouted, first {unrouted[0]}")
 moved = 0
 with open(os.environ["ROUTE_WIRES"], "w") as out:
     for name in sorted(changed) + sorted(neighbours):
@@ -270,3 +277,4 @@ with open(os.environ["ROUTE_WIRES"], "w") as out:
             out.write("\t".join(fields) + "\n")
 say(f"{moved} kept nets moved by the router")
 say(f"done, {time.time() - start:.0f} s")
+finish("routed")
