@@ -33,7 +33,7 @@ PLACED_ODB = $(RESULTS)/3_3_place_gp.odb
 FINAL_ODB  = $(RESULTS)/6_final.odb
 SIGNOFF_OUT = build/signoff/spinebill_rast
 
-.PHONY: all synth floorplan place early check-floorplan fourstate ci clean eco-src eco-synth eco eco-own-checks eco-handoff eco-ci \
+.PHONY: all synth floorplan place early check-floorplan fourstate ci clean eco-src eco-synth patched-finish eco eco-own-checks eco-handoff eco-ci \
 	cts route finish signoff own-checks handoff scan-flush
 
 -include scripts/checks.mk
@@ -91,7 +91,7 @@ ECO_SIGNOFF_OUT = build/signoff/spinebill_rast_eco1
 
 signoff: finish
 	signoff run $(SIGNOFF) --out $(SIGNOFF_OUT) --record
-	$(MAKE) eco
+	$(MAKE) patched-finish
 	signoff run $(ECO_SIGNOFF) --out $(ECO_SIGNOFF_OUT) --record
 	$(MAKE) -k own-checks eco-own-checks
 
@@ -180,12 +180,20 @@ eco-src:
 	rsync -a --checksum --delete $(ECO_SRC).new/ $(ECO_SRC)/
 	rm -rf $(ECO_SRC).new
 
-# Synthesis of the patched RTL, which is also the ECO level's files.synth
+# Synthesis of the patched RTL, which is also the level's files.synth
 ECO_SYNTH_WORK = $(ECO_DIR)/synth
 ECO_SYNTH      = $(ECO_SYNTH_WORK)/results/asap7/spinebill_rast/base/1_2_yosys.v
 
 eco-synth: eco-src
 	$(MAKE) synth WORK=$(ECO_SYNTH_WORK) RTL="$$(ls $(ECO_SRC)/rtl/*.sv | tr '\n' ' ')"
+
+# Layout of the patched RTL by a new run of the block's flow
+# Release 1.2 is laid out this way, with the block's outline and pins. The
+# ECO stage below does not clock the new clock gates of the mended patch.
+PATCHED_RESULTS = $(ECO_SYNTH_WORK)/results/asap7/spinebill_rast/base
+
+patched-finish: eco-src
+	$(MAKE) finish WORK=$(ECO_SYNTH_WORK) RTL="$$(ls $(ECO_SRC)/rtl/*.sv | tr '\n' ' ')"
 
 # The ECO stage, from the signed-off base to GDS
 # It starts only from a base that this build has just signed off. ECO_ROUTE
@@ -239,18 +247,18 @@ eco: eco-synth
 	  | tee $(ECO_DIR)/stage_time.txt
 	python3 eco/frozen_except.py $(ECO_DIR)/record.txt "$(ECO_RUN)" eco/frozen_except.toml
 
-# The project's own checks on the ECO database
-ECO_OWN = ODB=$(ECO_RESULTS)/6_final.odb SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics CHECKS=build/checks/eco1 \
-	SCAN_FLUSH_ARGS="--netlist $(ECO_RESULTS)/6_final.v --chains $(ECO_RESULTS)/scan_chains.txt \
+# The project's own checks on the release 1.2 database
+ECO_OWN = ODB=$(PATCHED_RESULTS)/6_final.odb SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics CHECKS=build/checks/eco1 \
+	SCAN_FLUSH_ARGS="--netlist $(PATCHED_RESULTS)/6_final.v --chains $(PATCHED_RESULTS)/scan_chains.txt \
 	--work build/scan_flush_eco1" FOURSTATE_OUT=build/fourstate_eco1 FOURSTATE_RTL=$(ECO_SRC)/rtl
 
 eco-own-checks:
 	$(MAKE) -k own-checks $(ECO_OWN)
 
-# Hand-off views of the ECO database (release 1.2)
+# Hand-off views of the release 1.2 database
 eco-handoff:
-	$(MAKE) handoff HANDOFF_ODB=$(ECO_RESULTS)/6_final.odb HANDOFF_GDS=$(ECO_RESULTS)/6_final.gds \
-	  HANDOFF_NETLIST=$(ECO_RESULTS)/6_final.v HANDOFF_CHAINS=$(ECO_RESULTS)/scan_chains.txt \
+	$(MAKE) handoff HANDOFF_ODB=$(PATCHED_RESULTS)/6_final.odb HANDOFF_GDS=$(PATCHED_RESULTS)/6_final.gds \
+	  HANDOFF_NETLIST=$(PATCHED_RESULTS)/6_final.v HANDOFF_CHAINS=$(PATCHED_RESULTS)/scan_chains.txt \
 	  HANDOFF_SPEF=$(ECO_SIGNOFF_OUT)/parasitics
 
 # CI of the ECO level: lock, design and bench with the patches applied, and

@@ -1,20 +1,18 @@
-# Spinebill-RAST release 1.2 ECO sign-off configuration
+# Spinebill-RAST release 1.2 sign-off configuration
 
-include = ["signoff/spinebill_rast_eco1.limits.toml", "eco/frozen_except.toml"]
+include = ["signoff/spinebill_rast_eco1.limits.toml"]
 design = "eco/design.json"
 
 [files]
 synth = "build/eco1/synth/results/asap7/spinebill_rast/base/1_2_yosys.v"
-odb = "build/spinebill_rast/results/asap7/spinebill_rast/eco1/6_final.odb"
-gds = "build/spinebill_rast/results/asap7/spinebill_rast/eco1/6_final.gds"
+odb = "build/eco1/synth/results/asap7/spinebill_rast/base/6_final.odb"
+gds = "build/eco1/synth/results/asap7/spinebill_rast/base/6_final.gds"
 
-# The ECO changes only its own cells on the base that the same build signed off
-# eco/frozen_except.toml holds the except list, which make eco generates
-# from the ECO stage's record.
+# The patched RTL is laid out by a new run of the flow, which keeps the
+# footprint that the chip top has: ports, pin shapes and order, and outline
 [frozen]
 start = "build/spinebill_rast/results/asap7/spinebill_rast/base/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "start cells that the release 1.2 ECO removed as dead gates of the patched cones, and its new flip-flops, which join the clock tree"
+keep = ["ports", "pins", "pin_order", "outline"]
 
 [[mode]]
 name = "func"
@@ -77,15 +75,15 @@ what = "constant_output"
 names = ["csr_bresp[0]", "csr_rresp[0]"]
 reason = "the block answers OKAY or SLVERR only, so the low response bit is always 0"
 
-# Own checks on the ECO database, each seen to fail on a planted fault
+# Own checks on the release 1.2 database, each seen to fail on a planted fault
 # The four-state check's fault stays with the block's configuration, because
 # its patch is written against the released RTL.
 [[fault]]
 name = "cut_scan_chain"
-build = "python3 tests/faults/cut_scan_chain.py build/spinebill_rast/results/asap7/spinebill_rast/eco1/6_final.v build/spinebill_rast/results/asap7/spinebill_rast/eco1/scan_chains.txt"
-command = "scripts/scan_flush --netlist build/spinebill_rast/results/asap7/spinebill_rast/eco1/6_final.v --chains build/spinebill_rast/results/asap7/spinebill_rast/eco1/scan_chains.txt --work build/scan_flush_eco1"
+build = "python3 tests/faults/cut_scan_chain.py build/eco1/synth/results/asap7/spinebill_rast/base/6_final.v build/eco1/synth/results/asap7/spinebill_rast/base/scan_chains.txt"
+command = "scripts/scan_flush --netlist build/eco1/synth/results/asap7/spinebill_rast/base/6_final.v --chains build/eco1/synth/results/asap7/spinebill_rast/base/scan_chains.txt --work build/scan_flush_eco1"
 says = "scan_flush: FAIL"
-needs = ["build/spinebill_rast/results/asap7/spinebill_rast/eco1/6_final.v", "build/spinebill_rast/results/asap7/spinebill_rast/eco1/scan_chains.txt"]
+needs = ["build/eco1/synth/results/asap7/spinebill_rast/base/6_final.v", "build/eco1/synth/results/asap7/spinebill_rast/base/scan_chains.txt"]
 
 # The hand-off views exist only once make handoff has run after sign-off
 [[fault]]
