@@ -188,12 +188,17 @@ eco-synth: eco-src
 	$(MAKE) synth WORK=$(ECO_SYNTH_WORK) RTL="$$(ls $(ECO_SRC)/rtl/*.sv | tr '\n' ' ')"
 
 # Layout of the patched RTL by a new run of the block's flow
-# Release 1.2 is laid out this way, with the block's outline and pins. The
+# Release 1.2 is laid out this way, with the base's outline and pins. The
 # ECO stage below does not clock the new clock gates of the mended patch.
-PATCHED_RESULTS = $(ECO_SYNTH_WORK)/results/asap7/spinebill_rast/base
+# Paths into cfg_clk get the shift arrival's extra hold at the tree stage
+# (flow/patched_cts.tcl).
+PATCHED_RESULTS   = $(ECO_SYNTH_WORK)/results/asap7/spinebill_rast/base
+CFG_SHIFT_HOLD_PS = 70
 
 patched-finish: eco-src
-	$(MAKE) finish WORK=$(ECO_SYNTH_WORK) RTL="$$(ls $(ECO_SRC)/rtl/*.sv | tr '\n' ' ')"
+	$(MAKE) finish WORK=$(ECO_SYNTH_WORK) RTL="$$(ls $(ECO_SRC)/rtl/*.sv | tr '\n' ' ')" \
+	  POST_IO_PLACEMENT_TCL=$(abspath flow/base_pins.tcl) BASE_PINS=$(abspath $(RESULTS)/3_2_place_iop.tcl) \
+	  POST_CTS_TCL=$(abspath flow/patched_cts.tcl) CFG_SHIFT_HOLD_PS=$(CFG_SHIFT_HOLD_PS)
 
 # The ECO stage, from the signed-off base to GDS
 # It starts only from a base that this build has just signed off. ECO_ROUTE

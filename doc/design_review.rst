@@ -266,10 +266,14 @@ bench of ``signoff/spinebill_rast_eco1.toml``.
        the guides stays as the fallback if violations are left. r19's
        failure came from the extraction in its session, which had
        re-ordered every wire and dropped the router's patches; the ECO
-       stage extracts only a copy, in a session of its own.
+       stage extracts only a copy, in a session of its own. On r24's and
+       r25's bases the route then stopped on a kept net's pin (DRT-1231),
+       or left violations with the neighbours routed again, so release 1.2
+       with its three mends is laid out by a new run of the flow on the
+       patched RTL, with the block's outline and pins.
      - The route trials and the ECO stage's router lines, frozen figures and
-       stage time in the run records *Release 1.2 ECO* (r22) and *Release
-       1.2 ECO on r24*
+       stage time in the run records *Release 1.2 ECO* (r22), *Release
+       1.2 ECO on r24* and *Release 1.2 on r25*
    * - E2
      - A clean build rebuilds a release 1.1 layout that differs from r20, so
        the ECO could start from a base with less margin, and r20's views
@@ -300,8 +304,8 @@ bench of ``signoff/spinebill_rast_eco1.toml``.
        chain. Insertion and skew are reported on the placed ECO before
        routing.
      - ``scripts/check_clock_tree``, ``scripts/check_scan`` and
-       ``scripts/scan_flush`` on the ECO database, ``test=skip_clear`` and
-       ``test=skip_reset`` (clear and core reset with no job following)
+       ``scripts/scan_flush`` on the release 1.2 database, ``test=skip_clear``
+       and ``test=skip_reset`` (clear and core reset with no job following)
    * - E5
      - The frozen check counts every removed start cell and added flop, so an
        except list of the new cells alone fails on every swept gate.

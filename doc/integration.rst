@@ -11,8 +11,9 @@ release 1.1), and its low byte gives the column count.
 Release 1.2 adds the die skip. Mark a die that is missing or out of
 tolerance by setting bit 113 of its die entry, and send its jobs as usual:
 each sends 64 rows of dose 0 in its turn, and ``SKIPPED_JOBS`` (``0x002C``)
-counts them. Release 1.2 is an ECO on release 1.1's layout, so its views
-replace release 1.1's, and the chip top must take them together.
+counts them. Release 1.2 is a new layout with release 1.1's outline and
+pins, so its views replace release 1.1's, and the chip top must take them
+together.
 
 Band windows
 ------------
@@ -87,8 +88,8 @@ Resets
 Both resets are active low and asynchronous at the pins. At power-on,
 release ``cfg_rst_n`` at least four ``core_clk`` cycles after ``core_rst_n``.
 The configuration domain is clocked by the divider, which starts from a known
-phase only when the core reset ends, so a configuration reset released earlier
-may be missed.
+phase only as the core reset's second synchronizer stage is released, so a
+configuration reset released earlier may be missed.
 
 Either reset may be asserted alone later. A core reset drops the jobs in
 flight and keeps the die table. The upstream edge source need not be reset

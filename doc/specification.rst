@@ -68,10 +68,7 @@ with no crossing, as an edge wholly right of the band does, so the job gives
 no entry and no initial winding and sends 64 rows of dose 0 in its turn.
 
 The counter sits with the other event counters on the ungated ``core_clk``,
-and its clear is an eighth bit of the register block's clear pulse. Release
-1.2 is built as an ECO on the routed database of release 1.1 (see
-*Spinebill-RAST integration* and the run record *Release 1.2 ECO*), so its 36
-new flip-flops join existing clock leaves and scan chains.
+and its clear is an eighth bit of the register block's clear pulse.
 
 Main sizes
 ----------
