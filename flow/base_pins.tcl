@@ -5,3 +5,7 @@
 # order, which follows the netlist, is replaced by the base's.
 source $::env(BASE_PINS)
 utl::info FLW 1200 "Pins placed as in $::env(BASE_PINS)"
+
+# Write the stage's database again
+# The flow writes it before this hook runs.
+orfs_write_db $::env(RESULTS_DIR)/3_2_place_iop.odb
