@@ -9,10 +9,11 @@ odb = "build/eco1/synth/results/asap7/spinebill_rast/base/6_final.odb"
 gds = "build/eco1/synth/results/asap7/spinebill_rast/base/6_final.gds"
 
 # The patched RTL is laid out by a new run of the flow, which keeps the
-# footprint that the chip top has: ports, pin shapes and order, and outline
+# block's ports and outline. Release 1.2's layout (r28) moved 258 pins along
+# their edges, which the flow now places as the base does.
 [frozen]
 start = "build/spinebill_rast/results/asap7/spinebill_rast/base/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline"]
+keep = ["ports", "outline"]
 
 [[mode]]
 name = "func"
