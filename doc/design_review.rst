@@ -316,10 +316,11 @@ bench of ``signoff/spinebill_rast_eco1.toml``.
      - The ``frozen`` check of ``spinebill_rast_eco1`` and its figures in the
        run record *Release 1.2 ECO on r24*
 
-The bench cases of E3 and E4 pass on the patched RTL in both benches. No ECO
-database of release 1.2 has passed sign-off yet, so the clock tree, scan and
-scan shift checks of E4 on the ECO's netlist have not run, and the frozen
-check of E5 ran once, on r24's third ECO stage, where it failed on the old
-form of the except list (run record *Release 1.2 ECO on r24*). E1's route
-converged on r24's base, and the stages after the third stopped in it on a
-pin without an access point.
+The bench cases of E3 and E4 pass on the patched RTL in both benches, and
+the clock tree, scan and scan shift checks of E4 passed on release 1.2's
+layout (r28), which is a new run of the flow and not an ECO. The frozen check
+of E5 ran on an ECO database once, on r24's third ECO stage, where it failed
+on the old form of the except list (run record *Release 1.2 ECO on r24*), and
+release 1.2 has no except list. E1's route converged on r24's base, and the
+later stages on r24's and r25's bases stopped on a pin without an access
+point or left violations.

@@ -35,6 +35,10 @@ r21 37e9333    global route    32, ABC      +24.4    0        +9.9   0         n
 r22 4a6c548    GDS, sign-off   32, ABC      +13.0    0        +5.2   0         0      62,412  214.3 x 133.9
 r23 4e86535    detailed route  32, ABC      n/a      n/a      n/a    0         n/a    n/a     214.3 x 133.9
 r24 a221d45    GDS, sign-off   32, ABC      +16.5    0        +4.9   0         0      62,412  214.3 x 133.9
+r25 c6e2244    GDS, sign-off   32, ABC      +13.3    0        +4.8   0         0      62,412  214.3 x 133.9
+r26 062d053-   detailed route  32, ABC      n/a      n/a      n/a    n/a       8      n/a     214.3 x 133.9
+r27 e131284    GDS, sign-off   32, ABC      +24.3    0        +8.3   0         0      65,792  214.3 x 133.9
+r28 727936a    GDS, sign-off   32, ABC      +28.9    0        +7.6   0         0      65,907  214.3 x 133.9
 === ========== =============== ============ ======== ======== ====== ========= ====== ======= ============
 
 From r06 on, the run is stitched for scan, the tree stage repairs hold, and
@@ -61,11 +65,19 @@ of commit a221d45 from a clean clone, a new base of release 1.2, and its row
 gives that base. Its ECO stages ran in the same tree at later commits
 (record *Release 1.2 ECO on r24*).
 
+r25 is ``make finish`` of commit c6e2244 from a clean clone and its
+sign-off, a new base. r26 is the ECO stage on r25's base with the skip
+patch alone, stopped in its scratch route at 8 violations (its DRC column).
+r27 and r28 lay out release 1.2's patched RTL in r25's tree with
+``make patched-finish`` at the commits given, and r28 is release 1.2 (record
+*Release 1.2 on r25 to r28*). Their figures are sign-off's.
+
 Records, by title: *Trial synthesis and the choice of FILL_COLUMNS* (r01 to
 r03), *Placed timing of the trial netlist* (r04), *First clock tree* (r05),
 *Clock tree rework* (r06, r07), *First full pass* (r08), *Closure runs*
 (r09 to r11), *Hold repair and scan order* (r12 to r21), *Release 1.2
-ECO* (r22, r23) and *Release 1.2 ECO on r24* (r24).
+ECO* (r22, r23), *Release 1.2 ECO on r24* (r24) and *Release 1.2 on r25 to
+r28* (r25 to r29).
 
 Verification runs on the RTL (bench, mutants, four-state run) are recorded in
 *Bench, mutants and the four-state run*, the scan shift simulation in *Scan

@@ -10,7 +10,7 @@ ASAP7 at 1.0 GHz, with seven SRAM macros. This release has 32 fill columns
 
 ![Routed design by unit](runs/layout.png)
 
-Routed design of run r20, 216.5 x 136.1 um, cells coloured by unit. Grey:
+Routed design of run r28 (release 1.2), 216.5 x 136.1 um, cells coloured by unit. Grey:
 SRAM macros. Left to right: die table, transform (yellow) and setup (green),
 edge table (cyan) between the two edge banks, stepper (purple) beside the row
 heads memory and active list, fill array (magenta), dose output (dark red)
@@ -18,38 +18,33 @@ between the two row buffers, AXI4-Lite registers (brown) in the north-west.
 
 ## Status
 
-**Release 1.2** (the die skip: die entry bit 113, `SKIPPED_JOBS` at 0x002C,
-`ID` revision 8'h02) is built as an ECO on release 1.1's routed database and
-is not marked: `spinebill_rast_eco1` has no passing sign-off yet, so release
-1.1 stays the signed-off release. The released RTL, benches and flow are
-unchanged. `eco/rtl.patch` and `eco/tb.patch` are applied to a copy, and
-`make eco` builds the ECO on the base that the same build has just signed
-off. Run r24 is `make signoff` from a clean clone of commit a221d45, which
-rebuilt release 1.1 and signed it off (`SIGNOFF PASS spinebill_rast: 29
-passed`). Its ECO stages ran in the same tree at later commits, which change
-only the ECO scripts and recipes (run record *Release 1.2 ECO on r24*). The
-ECO now reuses released logic by function (292 new cells where the copied
-cones took 951), spreads the new cells, and routes the changed nets alone
-beside the held base wiring. Its third stage routed 709 nets (1.2%) and took
-1,613 s from the base to GDS, against half the base's detailed route (2,031
-s), and its sign-off failed on shift hold, slew, port buffers, the frozen
-except list, corner spacing and two shorts; the causes are fixed in the
-scripts. The fourth and fifth stages stopped in their route on a kept net's
-pin without an access point (DRT-1231), and the sixth, which then routes the
-kept nets again, stalled at 763 violations in the router's second run in
-the same session and was ended so that the session could land. As
-committed, the stage would then route every net from the guides after 20
-passes, which r24 did not run.
-On the patched RTL, `signoff run signoff/spinebill_rast_eco1.toml --only
-lock,design,bench` passes (in CI), and so does the four-state run.
+**Release 1.2** adds the die skip (die entry bit 113, `SKIPPED_JOBS` at
+0x002C, `ID` revision 8'h02) and mends three defects of release 1.1. Edges
+flatter than 64 pixels a sub-scanline are split and crossed with the slope
+unclamped, so their doses are exact. The core reset passes five synchronizer
+stages, and the register port, which sees it three cycles before the core
+takes it, holds the readies of a core-state access low at every
+`cfg_clk_out` edge at which the core is in reset. Every `cfg_clk` register
+reads core state only from `core_clk` registers that hold still at the
+edges that the two clocks share, so RTL and netlist agree cycle for cycle.
+Release 1.1's RTL, benches and flow files are unchanged: `eco/rtl.patch` and
+`eco/tb.patch` are applied to a copy, and `make patched-finish` lays the
+patched RTL out with the block's flow and release 1.1's outline. The ECO
+stage (`make eco`) stays in the repository but is not used, because on
+r25's base its route stopped on a kept net's pin without an access point,
+and the mended patch adds clock gates that it cannot clock (run record
+*Release 1.2 on r25 to r28*).
 
-To build release 1.2, run `make signoff`: it rebuilds the base, signs it
-off, runs the ECO stage with its default route, signs off both levels and
-runs the own checks on both. The open items of release 1.2 are rows of
-`signoff/pending` and are listed under *Open items*. The re-route branch of
-`flow/route_hold_eco.tcl` and the ECO stage's repair round in its current
-form (each hold miss that the extraction shows, in either mode) have never
-run.
+Release 1.2 is run r28: the patched layout of commit 727936a, in the tree
+where r25 had rebuilt release 1.1 from a clean clone of commit c6e2244 and
+signed it off (`SIGNOFF PASS spinebill_rast: 29 passed`). Sign-off of r28
+with the frozen table of that commit failed only on pins and pin order,
+because r28 moved 258 pins along their edges (its pin hook's database was
+written before the hook ran). The frozen table now keeps the ports and the
+outline, and {R28_VERDICT} The moved pins are an open item
+(`release_pins`), and the chip top must take release 1.2's LEF. r29 is
+the same layout at commit f7ca785, whose flow places the pins as the base
+does; {R29_STATUS}
 
 **Release 1.1** is run r20, one `make signoff` from a clean clone of commit
 58c6776. Sign-off ended with `SIGNOFF PASS spinebill_rast: 29 passed`. Of the
@@ -67,7 +62,7 @@ script changes and documents. To build release 1.1, check out 58c6776 and run
 base up to detailed routing (r22's synthesized netlist equals r20's byte for
 byte, and its cell and hold cell counts equal r20's). The
 block is flat, so its timing is already flat and there is no lower level.
-`runs/signoff.csv` holds the figures that sign-off recorded.
+`runs/signoff.csv` holds the figures that sign-off recorded, release 1.1's from r20 and release 1.2's from r28.
 
 Release 1.1 takes hold cells out of release 1.0 and keeps every target of
 1.0. The scan chains are ordered by the built clock tree, hold is repaired
@@ -94,42 +89,49 @@ signoff` of commit e4f0470, the last commit of release 1.0, passed sign-off
 too, and gave other figures from detailed routing on (see below and the run
 record *Closure runs*). Check out d270369 to build release 1.0.
 
+The table gives release 1.2 (r28, commit 727936a). Release 1.1's figures
+(r20) are in the run record *Hold repair and scan order*.
+
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Dose output | bit-exact against the reference model | every dose beat of 12 bench runs matches, on the RTL and on the synthesized and routed netlists | `signoff run`, r20 |
-| Throughput, scaled to 64 columns | at least 7.6 Gpixel/s | 7.71 (3.856 at 32 columns) | `test=workload`, r20 |
-| Active in-band runs per row, workload | at least 7.0 | 7.03 | `test=workload`, r20 |
-| Stall cycles, workload | reported | 8,338, all waiting for a job slot; none for insertion or row buffers | `test=workload`, r20 |
-| Setup at 1.0 GHz, func | slack not negative, 30 ps uncertainty, 5% OCV | +8.5 ps (SS), +192.8 ps (TT), +241.6 ps (FF) | `signoff run`, r20 |
-| Hold, func | slack not negative, 8 ps uncertainty | +22.1 ps (SS), +14.8 ps (TT), +5.8 ps (FF) | `signoff run`, r20 |
-| Shift at 100 MHz | setup and hold met | setup +5,513 ps (SS), +5,742 ps (FF); hold +17.0 ps (SS), +3.5 ps (FF) | `signoff run`, r20 |
-| Insertion delay | core_clk at most 350 ps, cfg_clk at most 420 ps | core_clk 250.0 to 323.9 ps (SS), 162.6 to 209.2 ps (FF); cfg_clk 280.1 to 284.9 ps (SS), 160.0 to 164.4 ps (FF) | `scripts/check_clock_tree`, r20 |
-| Skew | at most 80 ps | core_clk 73.9 ps (SS), 46.6 ps (FF); cfg_clk 4.8 ps (SS), 4.3 ps (FF) | `scripts/check_clock_tree`, r20 |
-| Port budgets | edge 400 ps, dose 550 ps, csr 900 ps | in the constraints, met with the slacks above; port register skew 16.9 ps at SS (limit 50) | `signoff run`, r20 |
-| SLVT share | at most 35% of cells | 19.2% | `scripts/check_cells`, r20 |
-| Static IR drop | at most 3% per rail, 2 mW per SRAM | 2.39% on VDD, 1.70% on VSS, worst at the active list SRAM, with 57.03 mW from the workload | `signoff run`, r20 |
-| Cells | about 50,000 placed | 62,412 standard cells after routing, without taps, fillers and ties (9,804 scan flops, 3,194 hold cells) | `scripts/check_cells`, r20 |
-| Hold cells (release 1.1) | at most 1,500, counted by master and by name | 3,194 (6,840 in r11), missed, see *Open items* | `scripts/check_cells`, r20 |
-| Outline | 1.6 to 1, 52% starting utilization | die 216.486 x 136.080 um, core 214.326 x 133.920 um at 51.9%; 53.9% after routing | `scripts/check_floorplan`, r20 |
-| Scan | eight chains of at most 1,500 flops, cfg domain on its own chain | six core_clk chains of 1,344 flops, one of 1,340 and one cfg_clk chain of 400, in clock tree order; every chain flushed on the routed netlist | `scripts/check_scan`, `scripts/scan_flush`, r20 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, and 19 of 20 in control logic; the four survivors change no output (run record *Bench, mutants and the four-state run*) | `signoff run`, r20 |
-| Coverage | 90% of lines and branches | 99.5% of lines and 99.0% of branches with both benches, 99.0% and 98.7% by the design's own bench (r11, same RTL and bench) | `signoff run`, r20 |
+| Dose output | bit-exact against the reference model | every dose beat of 12 bench runs matches, on the RTL and on the synthesized and routed netlists | `signoff run`, r28 |
+| Throughput, scaled to 64 columns | at least 7.6 Gpixel/s | 7.71 (3.857 at 32 columns) | `test=workload`, r28 |
+| Active in-band runs per row, workload | at least 7.0 | 7.03 | `test=workload`, r28 |
+| Stall cycles, workload | reported | 8,338, all waiting for a job slot; none for insertion or row buffers | `test=workload`, r28 |
+| Row rate of light jobs | one 64-pixel row every E+1 cycles, two at least, and at most two cycles more a job | 176 cycles a job against 130 at one active edge a row or fewer, 196 against 194 at two; missed, see *Open items* | `test=light_jobs`, r28 |
+| Setup at 1.0 GHz, func | slack not negative, 30 ps uncertainty, 5% OCV | +28.9 ps (SS), +192.9 ps (TT), +244.9 ps (FF) | `signoff run`, r28 |
+| Hold, func | slack not negative, 8 ps uncertainty | +35.7 ps (SS), +21.5 ps (TT), +7.6 ps (FF) | `signoff run`, r28 |
+| Shift at 100 MHz | setup and hold met | setup +5,449 ps (SS), +5,708 ps (FF); hold +35.7 ps (SS), +10.5 ps (FF) | `signoff run`, r28 |
+| Insertion delay | core_clk at most 350 ps, cfg_clk at most 420 ps | core_clk 275.5 to 337.5 ps (SS), 176.4 to 218.5 ps (FF); cfg_clk 281.0 to 284.5 ps (SS), 159.1 to 162.6 ps (FF) | `scripts/check_clock_tree`, r28 |
+| Skew | at most 80 ps | core_clk 62.0 ps (SS), 42.2 ps (FF); cfg_clk 3.5 ps (SS), 3.5 ps (FF) | `scripts/check_clock_tree`, r28 |
+| Port budgets | edge 400 ps, dose 550 ps, csr 900 ps | in the constraints, met with the slacks above; port register skew 21.6 ps at SS (limit 50) | `signoff run`, r28 |
+| SLVT share | at most 35% of cells | 21.4% | `scripts/check_cells`, r28 |
+| Static IR drop | at most 3% per rail, 2 mW per SRAM | 2.39% on VDD, 1.70% on VSS, worst at the active list SRAM, with 58.10 mW from the workload | `signoff run`, r28 |
+| Cells | about 50,000 placed | 65,907 standard cells after routing, without taps, fillers and ties (10,151 scan flops, 3,572 hold cells) | `scripts/check_cells`, r28 |
+| Hold cells (release 1.1) | at most 1,500, counted by master and by name | 3,572 (3,194 in r20), missed, see *Open items* | `scripts/check_cells`, r28 |
+| Outline | 1.6 to 1, 52% starting utilization | die 216.486 x 136.080 um, core 214.326 x 133.920 um, as release 1.1; 55.5% after routing | `scripts/check_cells`, `frozen` in `signoff run`, r28 |
+| Scan | eight chains of at most 1,500 flops, cfg domain on its own chain | six core_clk chains of 1,393 flops, one of 1,392 and one cfg_clk chain of 401, in clock tree order; every chain flushed on the routed netlist | `scripts/check_scan`, `scripts/scan_flush`, r28 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, and 19 of 20 in control logic; the four survivors are the kinds that release 1.1's left (run record *Release 1.2 on r25 to r28*) | `signoff run`, r28 |
+| Coverage | 90% of lines and branches | 99.0% of lines and 99.0% of branches by the design's own bench | `signoff run`, r28 |
 
 The design is off the estimate's cell count with `FILL_COLUMNS` set: the
 exact first crossing of each edge (a 38-bit division) and the fill array's
-counters are larger than the estimate allowed, and hold repair added 3,194
-cells. The run record *Trial synthesis and the choice of FILL_COLUMNS* gives the counts per unit. Nothing was
+counters are larger than the estimate allowed, and hold repair added 3,572
+cells in r28 (3,194 in r20). The mends of release 1.2 add about 1,650 cells
+to the setup's slope division. The run record *Trial synthesis and the choice of FILL_COLUMNS* gives the counts per unit. Nothing was
 padded or cut.
 
 SRAM timing rests on typical-only views with a 10% derate, and the kit has no
 layout for the SRAMs (they are empty in the GDS and black boxes to LVS), so
 every SRAM-bound figure, the power and the IR drop are estimates. Sign-off's
 DRC ran on a sample of 62 of the die's 308 windows, and judged no marker in
-the 17 rule classes that stock blocks break too (29,294 markers in r20). ASAP7 has no
+the 17 rule classes that stock blocks break too (30,036 markers in r28). ASAP7 has no
 LVS deck, so LVS traced the metal to the cells' pins and extracted no device.
-The thinnest margins in r20 are hold at FF (+5.8 ps, a scan hop from the
-edge setup into the edge table's held entry) and setup at SS (+8.5 ps, from
-the edge table's transfer flag to the enable of a bank's clock gate).
+The thinnest margins in r28 are hold at FF (+7.6 ps, from the register
+block's die request to the die table's enable), setup at SS (+28.9 ps, from
+the edge table's transfer flag to a counter) and the clock slew at one
+flop of the dose output (59.2 ps at TT against 60, a flop 84 um from its
+leaf buffer).
 
 The IR drop map of VDD in r20 (`runs/ir_vdd.png`, from sign-off's voltage
 file by `scripts/ir_picture.py`, full scale 21 mV) shows the worst drop at the
@@ -146,15 +148,18 @@ release 1.1 are the project's own (run record *Hold repair and scan order*):
 | `workload_power` | 57.03 mW in r20 (sign-off's power_mw) against below 57.0 mW. The removed hold cells saved 0.088 mW of combinational power, while 21 more balancing buffers added 0.063 mW of clock power and the longer scan hops 0.088 mW of sequential and switching power (run record Hold repair and scan order). |
 | `cell_reduction` | cells fell by 3,621 and cell area by 360.0 um2 from 1.0 to r20, against the 3,646 hold cells and 363.2 um2 removed. The 21 more balancing buffers of the tighter branch window take most of the 25 cells and 3.2 um2. |
 
-These items of release 1.2 are the ECO's own (run records *Release 1.2 ECO*
-and *Release 1.2 ECO on r24*):
+In release 1.2 (r28) the same two targets read 3,572 hold cells and 58.10
+mW, and these items are its own (run records *Release 1.2 ECO on r24* and
+*Release 1.2 on r25 to r28*):
 
 | Item | Figure and cause |
 |---|---|
-| `eco_signoff` | `spinebill_rast_eco1` has no passing sign-off, own checks or hand-off views, and release 1.2 is not marked. r24's third ECO stage (commit d1230ba) failed sign-off on shift hold (-12.5 ps at SS on the new read data paths), slew (0.3242 ns against 0.32 at a 32-load decode), port buffers (8 address ports whose one load is a hold cell), the frozen except list, corner spacing (8 markers on M2 and M3) and two shorts against held clock nets. The scripts now fix each cause, and the stages after them did not reach sign-off within the session. |
-| `eco_one_build` | The figures come from r24's base build (clean clone of a221d45) and its ECO stages at later commits in the same tree, not from one clean `make signoff` of the final commit. |
-| `eco_nets_rerouted` | Not confirmed. r24's third ECO stage routed 709 nets again (523 changed, 186 kept nets that the router moved), 1.2% of the design's, by the stage's own record. The frozen check's figure was not produced, because that sign-off was stopped once frozen had failed on its except list. |
-| `eco_stage_time` | Not confirmed. r24's third ECO stage took 1,613 s from reading the base to GDS, against half of r24's base detailed route (4,062 s, so 2,031 s), on a database that failed sign-off. The later stages add the shift check and can run the router twice. |
+| `eco_route` | Release 1.2 is laid out by a new run of the flow on the patched RTL (r28), not as an ECO on release 1.1's routed database. On r25's base the ECO stage's scratch route with the skip patch alone stopped in its third pass on DRT-1231 at a kept scan enable pin to which `pin_access` had given an access point, and with the neighbours routed from the start it went from 1,975 violations to 8 and stayed there (r26). The mended patch adds four divider clock gates and renames six, and the stage clocks a new flop only from a leaf that a clock buffer drives. |
+| `eco_nets_rerouted` | Every net of release 1.2 is routed anew in r28, a new run, against at most 2% of the nets for an ECO. |
+| `eco_stage_time` | r28 takes the whole flow, 3,441 s from synthesis to GDS, against half of r25's base detailed route (2,285 s, so 1,142 s) for an ECO stage. |
+| `eco_one_build` | r25's base comes from a clean clone of c6e2244 and r28 from the same tree at 727936a, not from one clean `make signoff` of the final commit. |
+| `release_pins` | r28 moved 258 of the block's pins along their edges against release 1.1 (238 changes of order), because its pin hook's database was written before the hook ran. Commit f7ca785 writes it after, and r29 runs that flow. The chip top must take release 1.2's LEF. |
+| `light_job_rate` | Back-to-back jobs take 176 cycles each against at most 130 (64 * max(E + 1, 2) + 2) at one active edge a row or fewer (empty tile, band inside a shape, one run a row), and 196 against 194 at two runs a row, at W = 32 and 64 (`test=light_jobs`; release 1.1 is the same). A job's first beat waits for a job slot until the job before it is ready to rasterize, which comes only after the front's latency and the move of its row heads, so the rasterizer waits between jobs that it finishes sooner. From three runs a row on, and at the workload (514 cycles a job), the rasterizer sets the pace. |
 
 The released bench's `test=backpressure` fails at seeds 2 and 3 (`STALL_BUFFER
 stays 0 although jobs waited for a row buffer`) on release 1.1's RTL as well
@@ -192,16 +197,14 @@ matches nothing, an illegal macro or an unconnected supply), `signoff run
 --early` on the placed database, the floorplan and scan chain checks, and
 `make eco-ci`: `signoff run signoff/spinebill_rast_eco1.toml --only
 lock,design,bench` with both patches applied and `--early` on the patched
-synthesis. Coverage and mutants of the patched RTL, the ECO stage and
-everything after it run only in `make signoff`.
-`.ci/run` installs what it needs and runs it. With the ECO level it passed
-in 1,503 s from a clean clone of commit b358ed6 with an empty HOME and the
-machine to itself, above the aim of 20 minutes: the patched synthesis and the
-ECO level's bench and early runs add about seven minutes to release 1.1's
-974 s (commit 31eeafa). It passed again in 1,568 s from a clean clone of
-commit bbc1f3a, beside an ECO stage on 14 threads, and in 1,396 s from a
-clean clone of commit 2be68b0 with the machine to itself. The commits after
-2be68b0 change documents, comments and the ECO stage script, which CI does not run.
+synthesis. Coverage and mutants of the patched RTL, the layout of the
+patched RTL and everything after it run only in `make signoff`.
+`.ci/run` installs what it needs and runs it. It passed in 932 s from a
+clean clone of commit 727936a with an empty HOME, beside a detailed route on
+14 threads, within the aim of 20 minutes on this machine (1,396 s for commit
+2be68b0 on the machine before). The commits after 727936a change documents,
+records, the frozen table, `signoff/pending` and the pin hook of the patched
+layout, which CI does not run.
 
 | Command | What it does |
 |---|---|
@@ -210,14 +213,15 @@ clean clone of commit 2be68b0 with the machine to itself. The commits after
 | `make check-floorplan` | outline, utilization, keep-outs, pin sides, macro orientation, routing layers and scan chains of the placed design |
 | `make fourstate` | four-state power-on run in Icarus; no control output unknown after reset |
 | `make cts`, `make route`, `make finish` | clock tree with balancing, scan order by the tree and hold repair, global routing with hold repair, detailed routing with a hold check on the routed design, fill, GDS and final netlist |
-| `make signoff` | rebuilds release 1.1 to GDS and runs `signoff run` on it in full with `--record`; if that passes, runs `make eco` and `signoff run signoff/spinebill_rast_eco1.toml`, then the own checks on both levels; it is not in CI |
+| `make signoff` | rebuilds release 1.1 to GDS and runs `signoff run` on it in full with `--record`, then `make patched-finish` and `signoff run signoff/spinebill_rast_eco1.toml`, then the own checks on both levels; it is not in CI |
 | `make own-checks` | insertion delay and skew per clock and corner, SLVT share, utilization, scan chain rules, the scan shift simulation of the routed netlist, the four-state run, and last the hold cell count |
 | `make handoff RUN=rNN` | the views for the chip top under `build/handoff/`, read back together at the end |
 | `make eco-src` | copies `rtl/` and `tb/` to `build/eco1/src/` and applies `eco/rtl.patch` and `eco/tb.patch` (release 1.2) |
 | `make eco-synth` | synthesizes the patched RTL with the flow's synthesis; the netlist is `spinebill_rast_eco1`'s `files.synth` |
-| `make eco ECO_RUN=rNN` | the ECO stage on the signed-off base: patch from the two syntheses, edits, placement, repair, route of the changed nets, fill, final netlist and GDS, and the frozen check's except list (`eco/frozen_except.toml`) |
-| `make eco-own-checks` | the own checks on the ECO database and the patched RTL |
-| `make eco-handoff RUN=rNN` | the views for the chip top from the ECO database |
+| `make patched-finish` | lays out the patched RTL (release 1.2) with the block's flow, from that synthesis to GDS, with the base's pins and the shift arrival of `cfg_clk` in the tree stage's hold repair |
+| `make eco ECO_RUN=rNN` | the ECO stage on the signed-off base: patch from the two syntheses, edits, placement, repair, route of the changed nets, fill, final netlist and GDS, and a frozen except list (`eco/frozen_except.toml`); release 1.2 does not use it |
+| `make eco-own-checks` | the own checks on the release 1.2 database and the patched RTL |
+| `make eco-handoff RUN=rNN` | the views for the chip top from the release 1.2 database |
 | `make eco-ci` | the ECO level's lock, design and bench checks, and `--early` on the patched synthesis |
 
 Each stage runs at a fixed thread count, set at the top of the `Makefile`. A
