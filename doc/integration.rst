@@ -124,13 +124,15 @@ beside the routed database.
 ======= ========= ==============
 Chain   Flops     Polarity
 ======= ========= ==============
-0 to 5  1,344     true
-6       1,340     true
-7       400       true
+0 to 5  1,393     inverted
+6       1,392     true
+7       401       inverted
 ======= ========= ==============
 
-These are the chains of r20, the layout of release 1.1. The lengths are those
-of every build, and the order of each build is in its ``scan_chains.txt``.
+These are the chains of r28, the layout of release 1.2 (release 1.1 has six
+chains of 1,344, one of 1,340 and a cfg chain of 400, all true). The lengths
+are those of every build of a release, and the order of each build is in its
+``scan_chains.txt``.
 
 Port budgets
 ------------
@@ -148,8 +150,8 @@ Power
 -----
 
 The block's supply pins are M9 straps across the block. Its own static IR
-drop, with the workload's 57.03 mW and each SRAM taken as 2 mW above its
-Liberty power, is 2.39% of the supply on VDD and 1.70% on VSS in r20, with the
+drop, with the workload's 58.10 mW and each SRAM taken as 2 mW above its
+Liberty power, is 2.39% of the supply on VDD and 1.70% on VSS in r28, with the
 pins held at the supply. The drop in the chip's grid comes on top, so the chip
 grid must keep its own drop to the block's M9 pins within its budget less
 2.4% of the supply. The worst point is the active list SRAM, on the south
@@ -231,15 +233,15 @@ pins.
 
 The clock arrival below is the late arrival of the active edge at every
 register and SRAM clock pin, counted from the ``core_clk`` port, in ps, from
-``spinebill_rast_clock_insertion.txt`` of the hand-off of r20.
+``spinebill_rast_clock_insertion.txt`` of the hand-off of r28.
 
 ========= ======= ===== ======= ======= ===== =====
 Clock     Corner  Sinks Minimum Maximum Mean  Skew
 ========= ======= ===== ======= ======= ===== =====
-core_clk  SS      9,411 250.0   323.9   285.8 73.9
-core_clk  FF      9,411 162.6   209.2   183.8 46.6
-cfg_clk   SS      400   280.1   284.9   282.2 4.8
-cfg_clk   FF      400   160.0   164.4   162.1 4.3
+core_clk  SS      9,757 275.5   337.5   294.7 62.0
+core_clk  FF      9,757 176.4   218.5   190.9 42.2
+cfg_clk   SS      401   281.0   284.5   283.1 3.5
+cfg_clk   FF      401   159.1   162.6   161.2 3.5
 ========= ======= ===== ======= ======= ===== =====
 
 How the chip top uses each view

@@ -117,6 +117,13 @@ f7ca785), which r29 runs. r29's placed database has the base's pins
 ``make -k eco-own-checks`` on r28 passed insertion, skew, SLVT share,
 utilization, scan chain rules, the scan shift simulation and the four-state
 run, and failed the hold cell count (3,572 against 1,500), which is listed.
+``make eco-handoff RUN=r28`` wrote the views and read them back
+(``check_handoff: PASS``), and the release run with the cut frozen table
+passed::
+
+   PASS  frozen       2 of 2 items passed, 198 s
+   PASS  faults       2 of 2 items passed, 314 s
+   SIGNOFF PASS spinebill_rast_eco1: 31 passed; not applicable: antenna, rebuilt, levels
 
 Benches and mutants
 -------------------

@@ -41,10 +41,17 @@ signed it off (`SIGNOFF PASS spinebill_rast: 29 passed`). Sign-off of r28
 with the frozen table of that commit failed only on pins and pin order,
 because r28 moved 258 pins along their edges (its pin hook's database was
 written before the hook ran). The frozen table now keeps the ports and the
-outline, and {R28_VERDICT} The moved pins are an open item
-(`release_pins`), and the chip top must take release 1.2's LEF. r29 is
-the same layout at commit f7ca785, whose flow places the pins as the base
-does; {R29_STATUS}
+outline, and `signoff run signoff/spinebill_rast_eco1.toml --release` on
+r28 at commit 54efd1d, after `make eco-handoff RUN=r28`, ended with
+`SIGNOFF PASS spinebill_rast_eco1: 31 passed` (not applicable: antenna,
+rebuilt, levels), with the planted faults in the scan chain and in the
+hand-off views included. The own checks passed on r28 but the hold cell
+count (`make -k eco-own-checks`). The moved pins are an open item
+(`release_pins`), and the chip top must take release 1.2's LEF. To rebuild
+r28, check out 727936a and run `make signoff`, and judge it with the
+configuration of 54efd1d. At later commits `make signoff` places the pins as
+the base does, so it builds another layout than r28. r29 lays out the
+same patched RTL at commit f7ca785 with the base's pins; {R29_STATUS}
 
 **Release 1.1** is run r20, one `make signoff` from a clean clone of commit
 58c6776. Sign-off ended with `SIGNOFF PASS spinebill_rast: 29 passed`. Of the
@@ -248,21 +255,22 @@ insertion delay per clock and corner, and a manifest. It ends by reading the
 views back together in OpenROAD (`scripts/check_handoff`). *Spinebill-RAST
 integration notes* says how the chip top uses each view.
 
-The views of r20 were written by `make handoff RUN=r20` and read back with
-`check_handoff: PASS` (SS and FF in functional mode, SS in shift mode, and the
-TT parasitics). The manifest names the checkout that wrote them (c906dc5 with
-documents changed), and the database is r20's:
+The views of release 1.2 were written from r28 by `make eco-handoff
+RUN=r28` and read back with `check_handoff: PASS` (SS and FF in functional
+mode, SS in shift mode, and the TT parasitics). The manifest names the
+checkout that wrote them (54efd1d, with `runs/signoff.csv` changed by the
+sign-off record), and the database is r28's:
 
 | View | File | Size |
 |---|---|---|
-| GDS | `spinebill_rast.gds` | 98.3 MB |
+| GDS | `spinebill_rast.gds` | 103.0 MB |
 | LEF abstract | `spinebill_rast.lef` | 64 kB |
 | Liberty, SS and FF | `spinebill_rast_SS.lib`, `spinebill_rast_FF.lib` | 318 kB, 317 kB |
-| Netlist, scan-inserted and routed | `spinebill_rast.v` | 13.9 MB |
-| Scan chain order | `scan_chains.txt` | 518 kB |
-| SPEF, SS, TT and FF | `spinebill_rast_SS.spef` and the others | 104.7 MB each |
-| SDC, func and shift | `spinebill_rast_func.sdc`, `spinebill_rast_shift.sdc` | 172 kB, 163 kB |
-| Clock insertion delay | `spinebill_rast_clock_insertion.txt` | 660 B |
+| Netlist, scan-inserted and routed | `spinebill_rast.v` | 14.7 MB |
+| Scan chain order | `scan_chains.txt` | 541 kB |
+| SPEF, SS, TT and FF | `spinebill_rast_SS.spef` and the others | 110.5 MB each |
+| SDC, func and shift | `spinebill_rast_func.sdc`, `spinebill_rast_shift.sdc` | 163 kB, 162 kB |
+| Clock insertion delay | `spinebill_rast_clock_insertion.txt` | 661 B |
 
 The abstract blocks M1 to M8, one layer more than the signal layers, because
 the block's own M8 straps lie under its M9 supply pins.
