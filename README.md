@@ -63,7 +63,7 @@ signoff/spinebill_rast.toml --release` on r20, after `make handoff RUN=r20`,
 ended with `SIGNOFF PASS spinebill_rast: 30 passed` (not applicable: frozen,
 antenna, rebuilt, levels), with the planted fault in the hand-off views
 included. The commits after 58c6776 leave the release 1.1 flow, RTL,
-constraints and benches unchanged; they add release 1.2's patches, ECO stage and level, own
+constraints and benches unchanged; they add release 1.2's patches, its layout hooks (`flow/base_pins.tcl`, `flow/patched_cts.tcl`), the ECO stage and level, own
 script changes and documents. To build release 1.1, check out 58c6776 and run
 `make signoff`, or run `make finish` at a later commit, which builds the same
 base up to detailed routing (r22's synthesized netlist equals r20's byte for
@@ -229,7 +229,7 @@ layout, which CI does not run.
 | `make eco ECO_RUN=rNN` | the ECO stage on the signed-off base: patch from the two syntheses, edits, placement, repair, route of the changed nets, fill, final netlist and GDS, and a frozen except list (`eco/frozen_except.toml`); release 1.2 does not use it |
 | `make eco-own-checks` | the own checks on the release 1.2 database and the patched RTL |
 | `make eco-handoff RUN=rNN` | the views for the chip top from the release 1.2 database |
-| `make eco-ci` | the ECO level's lock, design and bench checks, and `--early` on the patched synthesis |
+| `make eco-ci` | the release 1.2 level's lock, design and bench checks, and `--early` on the patched synthesis |
 
 Each stage runs at a fixed thread count, set at the top of the `Makefile`. A
 clean rebuild of release 1.0 (commit e4f0470) repeated r11 exactly through
