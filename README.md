@@ -207,11 +207,10 @@ lock,design,bench` with both patches applied and `--early` on the patched
 synthesis. Coverage and mutants of the patched RTL, the layout of the
 patched RTL and everything after it run only in `make signoff`.
 `.ci/run` installs what it needs and runs it. It passed in 932 s from a
-clean clone of commit 727936a with an empty HOME, beside a detailed route on
-14 threads, within the aim of 20 minutes on this machine (1,396 s for commit
-2be68b0 on the machine before). The commits after 727936a change documents,
-records, the frozen table, `signoff/pending` and the pin hook of the patched
-layout, which CI does not run.
+clean clone of commit 727936a and in 989 s from one of commit 8f1a1fc, each
+with an empty HOME beside a detailed route on 14 threads, within the aim of
+20 minutes on this machine (1,396 s for commit 2be68b0 on the machine
+before). The commits after 8f1a1fc change documents and records only.
 
 | Command | What it does |
 |---|---|
