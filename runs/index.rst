@@ -39,6 +39,7 @@ r25 c6e2244    GDS, sign-off   32, ABC      +13.3    0        +4.8   0         0
 r26 062d053-   detailed route  32, ABC      n/a      n/a      n/a    n/a       8      n/a     214.3 x 133.9
 r27 e131284    GDS, sign-off   32, ABC      +24.3    0        +8.3   0         0      65,792  214.3 x 133.9
 r28 727936a    GDS, sign-off   32, ABC      +28.9    0        +7.6   0         0      65,907  214.3 x 133.9
+r29 f7ca785    GDS, sign-off   32, ABC      +4.4     0        +7.1   0         0      n/a     214.3 x 133.9
 === ========== =============== ============ ======== ======== ====== ========= ====== ======= ============
 
 From r06 on, the run is stitched for scan, the tree stage repairs hold, and
@@ -70,7 +71,9 @@ sign-off, a new base. r26 is the ECO stage on r25's base with the skip
 patch alone, stopped in its scratch route at 8 violations (its DRC column).
 r27 and r28 lay out release 1.2's patched RTL in r25's tree with
 ``make patched-finish`` at the commits given, and r28 is release 1.2 (record
-*Release 1.2 on r25 to r28*). Their figures are sign-off's.
+*Release 1.2 on r25 to r28*). r29 does the same in a tree of its own at
+f7ca785, from r25's base. Their figures are sign-off's, and r29's own checks
+did not run.
 
 Records, by title: *Trial synthesis and the choice of FILL_COLUMNS* (r01 to
 r03), *Placed timing of the trial netlist* (r04), *First clock tree* (r05),

@@ -114,6 +114,23 @@ the outline (commit 54efd1d), the moved pins became the open item
 f7ca785), which r29 runs. r29's placed database has the base's pins
 (``cfg_clk_out`` at M5 44.544 135.996 44.568 136.08, as in r25).
 
+r29 (commit f7ca785, the same patched RTL with the pin hook's database
+written again) was judged with the frozen table of that commit, which still
+kept pins and pin order. Pin order passed, and pins failed by 1 nm::
+
+   FAIL  frozen       3 of 4 items passed, 174 s
+           fail pins: 146 changes: csr_araddr[12] (was M7 46.592 136.011 46.624 136.08,
+                      is M7 46.592 136.01 46.624 136.08), ...
+
+``place_pin`` takes a pin's location from ``write_pin_placement``, which
+rounds it to 1 nm, and derives the shape again, so an M7 pin of odd height
+moves its lower edge by 1 nm. Copying the base's pin shapes into the
+database exactly would keep them, and has not been written. Every other
+check of r29 passed (``SIGNOFF FAIL spinebill_rast_eco1: 29 passed; failed:
+frozen``), with setup +4.4 ps at SS, hold +7.1 ps at FF and a clock slew of
+37.5 ps, so the thin slew of r28 was that placement's. r29's own checks,
+hand-off and release run did not run.
+
 ``make -k eco-own-checks`` on r28 passed insertion, skew, SLVT share,
 utilization, scan chain rules, the scan shift simulation and the four-state
 run, and failed the hold cell count (3,572 against 1,500), which is listed.

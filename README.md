@@ -51,7 +51,13 @@ count (`make -k eco-own-checks`). The moved pins are an open item
 r28, check out 727936a and run `make signoff`, and judge it with the
 configuration of 54efd1d. At later commits `make signoff` places the pins as
 the base does, so it builds another layout than r28. r29 lays out the
-same patched RTL at commit f7ca785 with the base's pins; {R29_STATUS}
+same patched RTL at commit f7ca785, and its sign-off, with the frozen table
+of that commit, found every pin in the base's place and order, but 146 of
+the M7 pins 1 nm shorter than the base's (136.010 um against 136.011 um at
+the lower edge), because `place_pin` derives each shape again from a
+location rounded to 1 nm. Every other check of r29 passed (`SIGNOFF FAIL
+spinebill_rast_eco1: 29 passed; failed: frozen`), with setup +4.4 ps at SS
+and hold +7.1 ps at FF.
 
 **Release 1.1** is run r20, one `make signoff` from a clean clone of commit
 58c6776. Sign-off ended with `SIGNOFF PASS spinebill_rast: 29 passed`. Of the
@@ -165,7 +171,7 @@ mW, and these items are its own (run records *Release 1.2 ECO on r24* and
 | `eco_nets_rerouted` | Every net of release 1.2 is routed anew in r28, a new run, against at most 2% of the nets for an ECO. |
 | `eco_stage_time` | r28 takes the whole flow, 3,441 s from synthesis to GDS, against half of r25's base detailed route (2,285 s, so 1,142 s) for an ECO stage. |
 | `eco_one_build` | r25's base comes from a clean clone of c6e2244 and r28 from the same tree at 727936a, not from one clean `make signoff` of the final commit. |
-| `release_pins` | r28 moved 258 of the block's pins along their edges against release 1.1 (238 changes of order), because its pin hook's database was written before the hook ran. Commit f7ca785 writes it after, and r29 runs that flow. The chip top must take release 1.2's LEF. |
+| `release_pins` | r28 moved 258 of the block's pins along their edges against release 1.1 (238 changes of order), because its pin hook's database was written before the hook ran. r29 (commit f7ca785, which writes it after) kept every pin's place and order, but 146 of its M7 pins came out 1 nm shorter than the base's, because `place_pin` derives each shape again from a location rounded to 1 nm. Copying the base's pin shapes exactly has not been written or run. The chip top must take release 1.2's LEF. |
 | `light_job_rate` | Back-to-back jobs take 176 cycles each against at most 130 (64 * max(E + 1, 2) + 2) at one active edge a row or fewer (empty tile, band inside a shape, one run a row), and 196 against 194 at two runs a row, at W = 32 and 64 (`test=light_jobs`; release 1.1 is the same). A job's first beat waits for a job slot until the job before it is ready to rasterize, which comes only after the front's latency and the move of its row heads, so the rasterizer waits between jobs that it finishes sooner. From three runs a row on, and at the workload (514 cycles a job), the rasterizer sets the pace. |
 
 The released bench's `test=backpressure` fails at seeds 2 and 3 (`STALL_BUFFER
