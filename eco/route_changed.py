@@ -145,27 +145,6 @@ def over_new_cell(x1, y1, x2, y2):
     return False
 
 
-# Make a net special wiring with its shapes
-def hold(net, boxes):
-    swire = odb.dbSWire_create(net, "ROUTED")
-    for item in boxes:
-        if len(item) == 3:
-            odb.dbSBox_create(swire, item[0], item[1], item[2], "NONE")
-        else:
-            odb.dbSBox_create(swire, *item, "NONE")
-    if net.getWire() is not None:
-        odb.dbWire_destroy(net.getWire())
-    net.setSpecial()
-    return len(boxes)
-
-
-def hold_patches(net, rects):
-    swire = net.getSWires()[0]
-    for layer, x1, y1, x2, y2 in rects:
-        odb.dbSBox_create(swire, tech.getDB().getTech().findLayer(layer), x1, y1, x2, y2, "NONE")
-    return len(rects)
-
-
 # Hold every other routed signal net as special wiring
 held = 0
 shapes = 0
@@ -214,10 +193,18 @@ for net in block.getNets():
         rerouted_neighbours += 1
         continue
     if close:
-        neighbours[net.getName()] = boxes
+        neighbours[net.getName()] = None
         continue
     held_names.add(net.getName())
-    shapes += hold(net, boxes)
+    swire = odb.dbSWire_create(net, "ROUTED")
+    for item in boxes:
+        if len(item) == 3:
+            odb.dbSBox_create(swire, item[0], item[1], item[2], "NONE")
+        else:
+            odb.dbSBox_create(swire, *item, "NONE")
+    shapes += len(boxes)
+    odb.dbWire_destroy(wire)
+    net.setSpecial()
     held += 1
 widths = {layer.getName(): layer.getWidth() for layer in tech.getDB().getTech().getLayers()
           if layer.getType() == "ROUTING"}
@@ -226,12 +213,14 @@ widths = {layer.getName(): layer.getWidth() for layer in tech.getDB().getTech().
 # The wire path iterator leaves out the patch rectangles of the base's route,
 # so they come from the DEF. Without them the router routed over them (shorts
 # and corner spacing at sign-off).
-base_wiring = def_wiring(os.environ["ROUTE_DEF"], held_names | set(neighbours), widths)
 patches = 0
-for name in held_names:
-    patches += hold_patches(block.findNet(name), base_wiring[name][2])
+for name, (_, _, rects) in def_wiring(os.environ["ROUTE_DEF"], held_names, widths).items():
+    swire = block.findNet(name).getSWires()[0]
+    for layer, x1, y1, x2, y2 in rects:
+        odb.dbSBox_create(swire, tech.getDB().getTech().findLayer(layer), x1, y1, x2, y2, "NONE")
+        patches += 1
 shapes += patches
-before = {name: base_wiring[name] for name in neighbours}
+before = def_wiring(os.environ["ROUTE_DEF"], set(neighbours), widths)
 missing = [name for name in changed if block.findNet(name) is None]
 if missing:
     finish("error", f"{len(missing)} changed nets are not in the DEF, first {missing[0]}")
