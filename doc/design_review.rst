@@ -270,10 +270,14 @@ bench of ``signoff/spinebill_rast_eco1.toml``.
        r25's bases the route then stopped on a kept net's pin (DRT-1231),
        or left violations with the neighbours routed again, so release 1.2
        with its three mends is laid out by a new run of the flow on the
-       patched RTL, with the block's outline and pins.
+       patched RTL. It keeps release 1.1's outline and pin edges, but its
+       pins lie at other places along those edges and in another order
+       (open item ``release_pins``), so the chip top must take release 1.2's
+       LEF.
      - The route trials and the ECO stage's router lines, frozen figures and
        stage time in the run records *Release 1.2 ECO* (r22), *Release
-       1.2 ECO on r24* and *Release 1.2 on r25*
+       1.2 ECO on r24* and *Release 1.2 on r25 to r28*, whose frozen check
+       lists the moved pins and the changes of pin order
    * - E2
      - A clean build rebuilds a release 1.1 layout that differs from r20, so
        the ECO could start from a base with less margin, and r20's views

@@ -11,9 +11,11 @@ release 1.1), and its low byte gives the column count.
 Release 1.2 adds the die skip. Mark a die that is missing or out of
 tolerance by setting bit 113 of its die entry, and send its jobs as usual:
 each sends 64 rows of dose 0 in its turn, and ``SKIPPED_JOBS`` (``0x002C``)
-counts them. Release 1.2 is a new layout with release 1.1's outline and
-pins, so its views replace release 1.1's, and the chip top must take them
-together.
+counts them. Release 1.2 is a new layout. It keeps release 1.1's outline
+and the edges of its pins (*Pins*), but its pins lie at other places along
+those edges and in another order. Take release 1.2's LEF abstract and its
+other views together in place of release 1.1's, and connect the chip top to
+the pin places of that LEF.
 
 Band windows
 ------------
@@ -101,9 +103,9 @@ Scan
 ----
 
 The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``.
-Chains 0 to 6 hold the ``core_clk`` flip-flops (9,404), cut into seven strips
-of the die from west to east, and chain 7 holds the 400 flip-flops of the
-``cfg_clk`` domain. The lengths are listed below. Hold ``test_mode`` and
+Chains 0 to 6 hold the ``core_clk`` flip-flops, cut into seven strips of the
+die from west to east, and chain 7 holds the flip-flops of the ``cfg_clk``
+domain. The table below gives the length of each chain. Hold ``test_mode`` and
 ``scan_en`` high to shift at up to 100 MHz on ``core_clk``. Every clock gate
 then passes the clock, and the clock mux passes ``core_clk`` to the cfg
 domain. Each chain stays on one clock tree, so no chain has a lockup latch.
